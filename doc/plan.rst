@@ -1,0 +1,564 @@
+Enderby-HPCD specification
+==========================
+
+Enderby-HPCD is the half-product code decoder with anchor protection for one
+100G lane of an 800G optical DSP. It takes 128 bits a cycle from the
+equalizer, deals frames round-robin to four identical hardened partitions
+(``hpcd_part``), decodes each frame iteratively, and releases the information
+bits from an output buffer at a fixed latency. The top level is ``hpcd``. The
+design is built in ASAP7 for a 1.0625 GHz core clock (941 ps), and the chip
+carries eight copies, one per lane.
+
+The memory release withdrew the single-port 256x128 SRAM. Every 128-bit plane
+row and output-buffer row is therefore held in two ``fakeram_256x64`` macros,
+lanes 0 to 63 in the lower macro and lanes 64 to 127 in the upper one. Both
+macros of a row receive the same address in the same cycle, so the rebank adds
+no cycle to any path.
+
+The Python reference model in ``model/`` implements this specification. It
+defines the output words, the status and the latency, and the RTL matches it
+bit for bit and cycle for cycle.
+
+Code and frame format
+---------------------
+
+A frame is a symmetric 256x256 binary matrix M with a zero diagonal. Every row
+is a codeword of the extended BCH(256,231) code with t = 3 over GF(2^8). The
+field is built on the primitive polynomial x^8+x^4+x^3+x^2+1 and alpha is a
+root of it. The generator is g(x) = m1(x) m3(x) m5(x), the product of the
+minimal polynomials of alpha, alpha^3 and alpha^5, of degree 24. Encoding is
+systematic by generator division (Reed and Solomon's encoding paper,
+"Systematic encoding"), so column k < 24 holds the remainder, columns 24 to 254
+hold information, and column 255 is the overall parity bit.
+
+Test frames are made as M = X + X^T, where X is a product codeword whose
+information square (rows and columns 24 to 254) holds the payload above its
+diagonal and zeros on and below it. The information bits of a frame are
+M[i][j] for 24 <= i < j <= 254, which is 26,565 bits.
+
+Transfer order
+~~~~~~~~~~~~~~
+
+A frame travels as 255 beats of 128 bits in circulant half-row order. Beat r
+(r = 0 to 254) carries M[r][(r+d) mod 255] in lane d-1 for d = 1 to 127, and
+M[r][255] in lane 127. Every off-diagonal pair appears exactly once, which is
+32,640 bits. Beat r is stored as plane row r.
+
+Components
+~~~~~~~~~~
+
+Row c of M is component c. Component c < 255 is decoded in relative positions
+p = (k - c) mod 255 for column k < 255, with the parity bit at position 255.
+Position 0 is the diagonal. Its bits lie in the plane as follows.
+
+=====================  ====================  ==========  ===========================
+Relative position p    Plane row             Lane        Crossing component, position
+=====================  ====================  ==========  ===========================
+1 to 127               c                     p - 1       (c + p) mod 255, 255 - p
+128 to 254             (c + p) mod 255       254 - p     (c + p) mod 255, 255 - p
+255                    c                     127         255, c
+=====================  ====================  ==========  ===========================
+
+Component 255 uses absolute positions. Its bit at position k < 255 is
+M[255][k], which lies in plane row k, lane 127, and is seen by component k at
+its position 255. Position 255 of component 255 is its diagonal.
+
+The syndromes of a component are S1, S3 and S5, where Sj is the sum of
+alpha^(j p) over the set bits at positions p < 255, and the parity P, the
+exclusive OR of all 256 bits. A flip at position p < 255 adds alpha^p,
+alpha^3p and alpha^5p and inverts P. A flip at position 255 inverts P alone.
+A component is zero when S1, S3, S5 and P are all zero.
+
+Decoding algorithm
+------------------
+
+Decode of one component
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder proposes the unique set E of at most three positions whose flips
+make the component zero. Because the extended code has minimum distance 8, at
+most one such set exists. The decode fails if no such set exists, or if E holds
+the component's diagonal (position 0 for c < 255, position 255 for component
+255). A zero component gives an empty proposal.
+
+The RTL finds E in closed form. With D = S1^3 + S3:
+
+* If D = 0 and S1 = 0, the located set L is empty when S5 = 0, and the decode
+  fails otherwise.
+* If D = 0 and S1 is not zero, L = {log S1} when S3 = S1^3 and S5 = S1^5, and
+  the decode fails otherwise.
+* If D is not zero, sigma1 = S1, sigma2 = (S1^2 S3 + S5) / D and
+  sigma3 = D + S1 sigma2. The locator x^3 + sigma1 x^2 + sigma2 x + sigma3 (or
+  x^2 + sigma1 x + sigma2 when sigma3 = 0) must have as many distinct nonzero
+  roots as its degree, found by table, and L holds their logarithms.
+
+E is L when the size of L has the parity P, and L plus position 255 when it
+does not and L has at most two positions. Otherwise the decode fails.
+
+Passes and slots
+~~~~~~~~~~~~~~~~
+
+Decoding runs in passes. At the start of a pass the partition takes a snapshot
+of the pending vector, in which bit c is set when component c is not zero. A
+pass issues every component of the snapshot once, in index order, in slots.
+Components are grouped in runs of G = min(DECODERS, 4) consecutive indices
+(group g holds components G g to G g + G - 1, and the last group is cut at 255),
+and a slot carries the snapshot's components of one group, one to each
+decoder. Groups without a pending component are skipped. Because bank =
+component mod 4 and G <= 4, the components of a slot lie in distinct banks.
+
+The decode ends when a pass would start with an empty snapshot, when
+``cfg_max_passes`` passes have been run, or at the cut-off. A pass starts only
+after every result of the previous pass has retired, so each pass sees all the
+commits of the one before it.
+
+Commit rules
+~~~~~~~~~~~~
+
+The flip unit takes proposals in component order, each against the state that
+every earlier proposal left. For a proposal of component c it applies the
+first rule that matches.
+
+1. Stale. If the syndrome word of c was written by another component's commit
+   or backtrack after the decoder read it, the proposal is dropped and c stays
+   pending.
+2. Empty or failed. Nothing changes.
+3. Two or more proposed bits are anchored. The proposal is vetoed and nothing
+   changes.
+4. Exactly one proposed bit is anchored. Let o be the other component of that
+   bit (the crossing component of the proposal at that position). If o has
+   already been backtracked in this frame, the proposal is vetoed and nothing
+   changes. Otherwise o is backtracked: every position in o's flip log is
+   flipped back, with the update of its crossing component's syndrome and o's
+   own; the anchors on those bits and the conflicting anchor are cleared; o's
+   log is emptied and o is marked backtracked. The proposal itself is vetoed.
+5. No proposed bit is anchored, and the net set of c's flips (its log, with the
+   proposed positions added where absent and removed where present) would hold
+   more than four positions. The proposal is vetoed.
+6. Commit. Every proposed bit is flipped, each crossing component's syndrome is
+   updated, c's syndrome becomes zero and its log becomes the net set. A
+   flipped bit whose crossing component is then zero becomes an anchor, since
+   both components agree on it.
+
+The flip log of a component is the net set of its own flips since the frame
+started. Crossing updates from other components do not enter it. Anchors are
+cleared at the start of every frame.
+
+Pipeline and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue stage, the four bank read ports, the decoders and the flip unit run
+in lockstep. The unit of progress is the slot time: in its first cycle the
+issue stage reads the syndrome words of one slot from the banks, and the flip
+unit starts the proposals of the slot issued seven slot times earlier. A slot
+time lasts as many cycles as the flip unit spends on its proposals, and at
+least one cycle. Each proposal costs a fixed number of cycles:
+
+===========================================================  ======
+Outcome                                                      Cycles
+===========================================================  ======
+stale, empty or failed                                       1
+vetoed by two or more anchors, or by the log limit           4
+vetoed, one anchor, other component already backtracked      6
+commit                                                       11
+vetoed with a backtrack                                      15
+===========================================================  ======
+
+A pass issues its groups in consecutive slot times. After its last group, the
+issue stage adds seven empty slot times, in which the flip unit retires the
+last seven slots, and then one empty slot time that takes the snapshot of the
+next pass. The first pass of a frame starts with that snapshot slot time. An
+empty slot time lasts one cycle unless the flip unit is busy in it.
+
+Because every stall freezes every stage together, the outcome depends only on
+the sequence of slots and on the cycle budget above, never on where the stalls
+fall.
+
+Cut-off
+~~~~~~~
+
+Partition cycles count from the cycle in which ``ld_sof`` is high at the
+partition's port (cycle 0). The first slot time of a frame begins in cycle 289.
+No proposal and no slot time starts in cycle 1,005 or later, which is 1,020
+less the longest proposal (15 cycles), so every plane access of the flip unit
+ends before the unload starts in cycle 1,020. A decode that has not ended by
+then is cut off: the proposal in the flip unit finishes, every later proposal
+and every result in flight is discarded, and the components stay as they are.
+
+Status
+~~~~~~
+
+Every frame carries 64 bits of status.
+
+========  =================  ==================================================
+Bits      Field              Meaning
+========  =================  ==================================================
+0         converged          every component is zero at the end of the decode
+1         cutoff             the decode was ended by the cut-off
+2         format_error       the frame's input slot had a valid gap or an early
+                             ``in_sof`` (set by the top level)
+3         reserved           0
+7:4       passes             passes started, 0 to 8
+16:8      nonzero            components not zero at the end, 0 to 256
+26:17     flips              bits flipped by commits, 0 to 1,023
+35:27     backtracks         backtracks made, 0 to 256
+45:36     retired            proposals that finished in the flip unit, 0 to 1,023
+47:46     reserved           0
+63:48     frame              frame number modulo 65,536 (set by the top level)
+========  =================  ==================================================
+
+The flips field is wide enough because a commit takes eleven cycles and flips
+at most three bits, so at most 195 bits are flipped in the 716-cycle window
+(cycles 289 to 1,004). Retired proposals take at least one cycle each, so at
+most 716 retire. With the
+retired count a model can replay a cut-off decode, and ``model/`` does so as a
+check of its own cycle budget.
+
+Partition schedule
+------------------
+
+All times are partition cycles from ``ld_sof``. A partition receives a frame at
+most once in 1,020 cycles. It owns two plane pairs, X and Y, each of two
+``fakeram_256x64`` macros. For a frame, one pair holds the bits and the other
+the anchors. The roles swap at every frame the partition receives.
+
+==============  ====================  ====================  ================================
+Cycles          Bit pair              Anchor pair           Syndrome banks
+==============  ====================  ====================  ================================
+0 to 254        load row r            unload of the earlier frame, if it is due
+                                                            write component r
+255 to 288                                                  flush: merge the wrapped partials
+                                                            of components 0 to 126, write 255
+289 to 1,004    flip unit reads and   flip unit reads and   issue reads, flip unit RMW
+                writes                writes
+1,020 to 1,274  unload row r                                
+==============  ====================  ====================  ================================
+
+The unload of a frame is timed from the frame's own ``ld_sof``, so an idle gap
+before the next frame does not move it. The unload reads the bit pair, which
+the next frame of the partition (at the earliest in cycle 1,020) loads into the
+other pair.
+
+Anchor clear
+~~~~~~~~~~~~
+
+The anchor pair still holds the bits of an earlier frame when a frame starts.
+It is cleared lazily by 510 valid bits, one for each row half, which are reset
+at ``ld_sof``. A row half whose valid bit is clear reads as zero anchors, and
+the flip unit's first write to a half sets its valid bit. A flip writes only
+one half, so whole-row valid bits would expose stale anchors in the other half.
+
+Syndrome array
+~~~~~~~~~~~~~~
+
+While row r loads, a tree of constant multipliers forms the contribution of
+the row to component r (lanes 0 to 126 at positions 1 to 127, lane 127 at
+position 255), and a 127-stage systolic accumulator adds lane d-1 to the
+partial syndrome of component (r+d) mod 255 at position 255-d. The stage for
+component r leaves the accumulator as row r arrives, and component r is
+written to its bank in cycle r. The partials of components 0 to 126 that rows
+128 to 254 add are still in the accumulator at cycle 255. They are merged by
+read-modify-write through fixed taps at stages 1, 34, 67 and 100, which hold
+components of four different banks, in 33 cycles, and component 255, whose
+bits arrive in lane 127 of every row, is written last, by cycle 288.
+
+Memories
+--------
+
+================  ====================  =======  ======================================
+Instance          Macro                 Count    Use
+================  ====================  =======  ======================================
+plane pair X, Y   fakeram_256x64        4 per    row r = lanes 0-63 and 64-127 of beat
+                                        part.    r, two macros side by side
+syndrome banks    fakeregfile_64x64     4 per    one word per component, bank =
+                                        part.    component mod 4, address = component / 4
+output buffer     fakeram_256x64        4 at     two banks of 208 x 128 bits, one
+                                        the top  frame each
+================  ====================  =======  ======================================
+
+That is 36 macros. Every macro is reached through a wrapper (``sram_256x64``,
+``regfile_64x64``). The ``fakeram_256x64`` is single-port and gives read data
+218 ps after the clock edge. Its shipped model ORs a write into the old word,
+so the wrapper always writes whole words computed from a prior read.
+
+The ``fakeregfile_64x64`` has one read port (``ren_in``, ``raddr_in``,
+``rdata_out``) and one write port with a bit mask (``wen_in``, ``waddr_in``,
+``wdata_in``, ``wmask_in``), with ``rclk`` and ``wclk`` both on ``clk``. Its
+shipped model has the ports of the single-port RAM, so the project supplies
+its own model. The read is registered: the address is sampled at a rising
+edge and the data holds until the next read. A read and a write of one address
+at the same edge return the old word.
+
+Syndrome word
+~~~~~~~~~~~~~
+
+=======  ===========  ===================================================
+Bits     Field        Meaning
+=======  ===========  ===================================================
+7:0      s1           S1
+15:8     s3           S3
+23:16    s5           S5
+24       parity       P
+56:25    log          four positions of eight bits, entry i in 32+8i:25+8i
+59:57    log_count    0 to 4 valid entries, from entry 0
+60       backtracked  set by a backtrack of this component
+63:61    reserved     0
+=======  ===========  ===================================================
+
+Syndrome read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read-modify-write reads in cycle t, forms the new word in cycle t+1 and
+drives the write port straight from that logic, so the word is written at the
+end of cycle t+1. The flip unit's schedule reads a word at least one cycle
+after its last write, and the issue stage reads only in the first cycle of a
+slot time, in which the flip unit writes nothing. No read can therefore miss a
+write, and the bypass set of the plan is empty. A bench assertion checks that
+no bank is read at the address it writes in the same cycle.
+
+Flip unit schedule
+~~~~~~~~~~~~~~~~~~
+
+Cycles count from the start of a proposal (cycle 0). Proposed bits are taken
+in the decoder's order, up to three. Plane addresses and write words are
+driven straight from the flip unit's registers, and only read data is
+registered.
+
+===========  ===============================================================
+Cycle        Commit
+===========  ===============================================================
+0, 1, 2      read the bit word and the anchor word of proposed bit 1, 2, 3
+3            decide and register the outcome
+4            write the bit word of bit 1; write the own syndrome word;
+             read crossing word 1
+5, 6         write the bit word of bit 2, 3; read crossing word 2, 3;
+             write crossing word 1, 2
+7            write crossing word 3; register which crossings are zero
+8, 9, 10     write the anchor word of bit 1, 2, 3
+===========  ===============================================================
+
+Two proposed bits in one plane word share its write: each write carries the
+word read for its own bit with every proposed bit of that word applied. The
+first plane write of a proposal is made at the fifth edge after it starts,
+which is the specification's bound. Writes for absent bits are not made.
+
+===========  ===============================================================
+Cycle        Veto with a backtrack of o
+===========  ===============================================================
+0, 1, 2      read the bit and anchor words of proposed bits 1, 2, 3
+3            decide and register the outcome
+4            read o's syndrome word
+5            register o's log and backtracked flag; if o is already
+             backtracked, the proposal ends here (6 cycles)
+6 to 9       read the bit and anchor words of o's log entries 1 to 4
+10 to 13     write the bit and anchor words of o's log entries 1 to 4;
+             read crossing words 1 to 4; write o's word (10)
+11 to 14     write crossing words 1 to 4
+14           write the anchor word of the conflicting bit
+===========  ===============================================================
+
+Proposals are processed one at a time. A proposal starts its plane reads only
+after every plane write of the proposal before it has been made, so the plane
+words that it reads are never stale and need no forwarding.
+
+Top level
+---------
+
+Input stage and distributor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat is taken in a cycle with ``in_valid`` high. A frame opens with a beat
+that has ``in_sof`` high while no slot is open, and its slot lasts 255 cycles:
+the beat in cycle r of the slot is beat r. The next frame may open in the
+cycle after the slot ends or later.
+
+* A cycle of the slot with ``in_valid`` low gives a zero beat and marks the
+  frame as a format error.
+* A beat with ``in_sof`` high inside an open slot marks the open frame as a
+  format error. The new frame is dropped and counted, and the beat is taken as
+  an ordinary beat of the open frame.
+* A beat outside a slot without ``in_sof`` is discarded.
+
+Accepted frames are numbered from 0 after reset and dealt to partition
+(number mod 4). Since slots last 255 cycles, a partition never receives a new
+``ld_sof`` less than 1,020 cycles after its previous one. The ``ld_data`` bus
+is one broadcast bus, with ``ld_valid`` and ``ld_sof`` for each partition.
+``ld_sof`` reaches the partition port five cycles after ``in_sof`` is at the
+top port, through the same number of register stages for every partition.
+
+Return path and packer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition drives ``ul_valid`` in cycles 1,022 to 1,276 with plane row r in
+cycle 1,022 + r, ``ul_sof`` and ``ul_status`` with row 0, and zeros otherwise.
+The four ``ul_`` buses merge through a registered OR chain of equal depth for
+every partition. The packer drops the parity lanes and packs the information
+bits of each row, in row order and ascending lane, into 128-bit words. Row r
+holds information bits for r >= 24, in lanes d-1 for d = 1 to 127 except
+d = 255-r to 278-r, and never in lane 127. Payload bit b goes to bit b mod 128
+of output word b / 128, and word 207 carries 69 bits in bits 68:0.
+
+Output buffer and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output buffer holds two frames, each in two ``fakeram_256x64``. The packer
+fills one bank during the unload and the output reads it as a burst later. The
+frame latency is fixed: ``out_sof`` is high exactly 1,310 cycles after the
+cycle in which the frame's ``in_sof`` was high at the input. A frame's output
+is 208 consecutive beats with ``out_valid`` high, ``out_sof`` on the first,
+``out_eof`` on the last, and ``out_status`` on the first. Between frames, and
+on every beat but the first for ``out_status``, the outputs are zero.
+Consecutive outputs are at least 255 cycles apart, which leaves at least 47
+idle cycles.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a daisy chain of 16-bit words through the eight decoders of the
+chip, clocked by ``ring_clk``. A packet is a command word, marked by
+``ring_in_sop``, followed in the next cycle by a data word.
+
+==========  ===========  ===================================================
+Bits        Field        Meaning
+==========  ===========  ===================================================
+15          done         the packet has been executed by a node
+14:12       hop          nodes to pass before the target
+11          write        1 for a write, 0 for a read
+10:8        reserved     0
+7:0         address      register address
+==========  ===========  ===================================================
+
+Every node forwards each word one cycle later. A node that receives a command
+word with done clear and hop zero is the target: it forwards the command with
+done set, and when the data word follows in the next cycle it writes it, or
+for a read forwards the register's value in its place. A command word with done
+clear and hop not zero is forwarded with hop less one. A data word whose
+preceding cycle did not carry a command word is dropped, so a word lost in a
+reset cannot shift the framing of later packets. A command word without a data
+word is forwarded and has no effect.
+
+Registers
+~~~~~~~~~
+
+=========  =============  ====  =====================================================
+Address    Name           Type  Function
+=========  =============  ====  =====================================================
+0x00       id             RO    0x4843
+0x01       config         RW    bits 3:0 max_passes, reset 2 x DECODERS; values
+                                above 2 x DECODERS act as 2 x DECODERS
+0x02       snapshot       WO    a write copies every counter into the snapshot
+0x03       ring_status    RO    bit 0 config transfer pending, bit 1 snapshot busy
+0x10-0x11  frames         RO    accepted frames, low and high half
+0x12-0x13  dropped        RO    frames dropped by an early ``in_sof``
+0x14-0x15  format_errors  RO    frames marked as format errors
+0x16-0x17  failures       RO    frames that did not converge
+0x18-0x19  flips          RO    sum of the flips field
+0x1a-0x1b  backtracks     RO    sum of the backtracks field
+0x1c-0x1d  cutoffs        RO    frames ended by the cut-off
+=========  =============  ====  =====================================================
+
+Reads of other addresses return zero, and writes to them are ignored. Counters
+are 32 bits in the core domain and wrap. A frame is counted in failures, flips,
+backtracks and cutoffs when its status leaves the partition. Counter reads
+return the last snapshot.
+
+Clocks, resets and modes
+------------------------
+
+=========  =======================  =========  ===========================================
+Clock      Period                   Source     Domain
+=========  =======================  =========  ===========================================
+clk        0.941 ns func, 10 ns     port clk   datapath, partitions, counters
+           shift
+ring_clk   10 ns                    port       ring node, registers
+                                    ring_clk
+=========  =======================  =========  ===========================================
+
+The clocks are asynchronous. The configuration crosses to ``clk`` by a
+four-phase request and acknowledge handshake: the ring side copies the
+registers into a holding register, raises the request, and changes the holding
+register only while request and acknowledge are both low. The core side copies
+the holding register when the synchronized request is high and its
+acknowledge is low. Each partition samples ``cfg_*`` at its own ``ld_sof``, so
+a frame never sees a change in mid-decode. A frame whose ``in_sof`` is at the
+input 12 ``ring_clk`` cycles or more after the data word of a config write was
+at ``ring_in_data`` uses the written value; earlier frames may use the old or
+the new one. Counter snapshots cross back by the same kind of handshake.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
+``ring_clk``. Each is asserted asynchronously at the port into two
+synchronizer flip-flops, and their output passes through two more flip-flops
+without asynchronous clear before it drives any logic, so the reset reaches
+the synchronously reset flip-flops only at clock edges. Every other flip-flop
+resets synchronously and can be a scan flop. A domain leaves reset at the
+fourth rising edge of its clock after the reset rises (if it rises at least
+100 ps before that edge), and its input ports accept a transfer from the next
+cycle on. While a domain is in reset its input ports accept nothing and its
+outputs are zero.
+
+* ``rst_n`` alone clears the core: frames in flight are lost, the output stops,
+  the counters and frame numbers restart from zero, and the core's copy of the
+  configuration returns to the reset values. The core asks for the
+  configuration again, and frames use the reset values until the transfer
+  completes. The ring keeps its registers and its snapshot.
+* ``ring_rst_n`` alone clears the ring node, the registers and the snapshot.
+  The reset values are then transferred to the core, and frames use the old
+  core copy until the transfer completes. Decoding goes on.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles and of ``ring_rst_n`` 8
+``ring_clk`` cycles. That covers the two synchronizer stages and the two plain
+stages with margin. Neither reset needs to be seen by the other domain: the
+handshake is level based, and after its reset the core holds a request for
+configuration until a transfer completes.
+
+Modes
+~~~~~
+
+The modes are func and shift. In shift, ``scan_en`` is 1, both clocks run at
+100 MHz, and clock gates are enabled through their test pin. Uncertainty is
+28 ps for setup and 8 ps for hold. Timing is signed off at SS (0.63 V, 100 C)
+and FF with 5% OCV on cells and nets, and 10% on the SRAMs, which have only a
+typical view.
+
+Ports
+-----
+
+The ports and registers are given in full in the interface description
+(``doc/interface.rst``).
+
+Floorplan
+---------
+
+The partition is a rectangle sized for 52% utilization, counted as standard
+cells and macros over the core. Plane pair X stands on the west edge and pair Y
+on the east edge, each pair as two macros stacked so that the two halves of a
+row sit together, with pins facing the core. The four syndrome banks sit along
+the south edge between them. The decoders lie between the banks and the
+central flip unit, which reaches all eight macros. The syndrome array lies
+along the north edge behind the ``ld_`` pins. All signal pins are on the north
+edge, supply pins are M6 straps, and signals use M1 to M6.
+
+The top outline is an L. The DSP equalizer tile takes the north-west corner,
+about a quarter of the bounding rectangle. The south arm holds, from west to
+east, a narrow output strip with the ``out_*`` pins and registers on the west
+edge, then partitions P0, P1 and P2. The east arm holds the hub at the inner
+corner and P3 to its east, above P1 and P2. The hub holds the input stage,
+distributor, output buffer, packer, ring node and counters. The ``in_*`` pins
+lie on both inner edges close to the inner corner, and the ``ring_*`` pins on
+the north edge of the east arm. Channels between partitions are at most 12 um
+wide and hold only routing and pipeline stages. Over a partition the top has
+only M7, so every horizontal top run lies in a channel or margin on M2, M4 and
+M6. M8 and M9 carry only the power grid.
+
+Power
+-----
+
+Each partition has rails on M1 and M2, straps on M5 and M6, and a ring around
+each macro. The top connects the partitions' M6 with M7 straps and feeds M7
+from M8 and M9 straps under bumps, with a bump at least every 50 um on each
+rail. The static drop budget of 3% per rail is split as 0.5% inside a partition
+and 2.5% at the top, with 3.0 mW for each 256x64 macro and 2.0 mW for each
+64x64 macro. At most 32% of the cells at each level are SLVT.
