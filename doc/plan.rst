@@ -561,4 +561,7 @@ each macro. The top connects the partitions' M6 with M7 straps and feeds M7
 from M8 and M9 straps under bumps, with a bump at least every 50 um on each
 rail. The static drop budget of 3% per rail is split as 0.5% inside a partition
 and 2.5% at the top, with 3.0 mW for each 256x64 macro and 2.0 mW for each
-64x64 macro. At most 32% of the cells at each level are SLVT.
+64x64 macro. In the top analysis each partition is a load equal to the power
+of its own signed-off run, drawn through its M6 supply pins, so the four
+partitions (about 25 mW each by the plan's density) are never left out. At
+most 32% of the cells at each level are SLVT.

@@ -1,0 +1,130 @@
+Enderby-HPCD interface
+======================
+
+This is what is seen at the ports of ``hpcd`` and ``hpcd_part``. The behaviour
+behind the ports is given in the specification (``doc/plan.rst``).
+
+Top level ports
+---------------
+
+All ports of the core domain are timed on the rising edge of ``clk`` and all
+ring ports on the rising edge of ``ring_clk``.
+
+=================  ====  =====  ========  ===========================================
+Port               Dir   Width  Clock     Function
+=================  ====  =====  ========  ===========================================
+clk                in    1                core clock, 1.0625 GHz
+rst_n              in    1                core reset, active low, asynchronous assertion
+in_valid           in    1      clk       beat present
+in_sof             in    1      clk       first beat of a frame (with ``in_valid``)
+in_data            in    128    clk       beat, lanes 0 to 127
+out_valid          out   1      clk       payload word present
+out_sof            out   1      clk       first word of a frame
+out_eof            out   1      clk       last word (word 207)
+out_data           out   128    clk       payload word, zero when ``out_valid`` is low
+out_status         out   64     clk       frame status, on the ``out_sof`` beat only
+ring_clk           in    1                ring clock, 100 MHz
+ring_rst_n         in    1                ring reset, active low, asynchronous assertion
+ring_in_valid      in    1      ring_clk  ring word present
+ring_in_sop        in    1      ring_clk  word is a command word
+ring_in_data       in    16     ring_clk  ring word
+ring_out_valid     out   1      ring_clk  forwarded word present
+ring_out_sop       out   1      ring_clk  forwarded word is a command word
+ring_out_data      out   16     ring_clk  forwarded word
+scan_en            in    1      both      scan shift enable, 0 in func
+scan_in            in    4      both      scan chain inputs
+scan_out           out   4      both      scan chain outputs
+=================  ====  =====  ========  ===========================================
+
+Port budgets are the specification's: 376 ps of input delay on ``in_*``,
+470 ps of output delay on ``out_*``, 4.5 ns each way on the ring ports, and
+2.5 ns on the scan ports in shift. Every input is registered at the port and
+every output is driven from a flip-flop.
+
+Partition ports
+---------------
+
+=================  ====  =====  ==================================================
+Port               Dir   Width  Function
+=================  ====  =====  ==================================================
+clk                in    1      core clock
+rst_n              in    1      synchronous reset from the top's synchronizer
+ld_valid           in    1      beat present, high for the 255 beats of a frame
+ld_sof             in    1      first beat of a frame
+ld_data            in    128    beat r in the cycle r after ``ld_sof``
+ul_valid           out   1      corrected row present, cycles 1,022 to 1,276
+ul_sof             out   1      row 0, cycle 1,022
+ul_data            out   128    row r in cycle 1,022 + r
+ul_status          out   64     status with row 0, bits 2 and 63:48 zero
+cfg_max_passes     in    4      pass limit, sampled at ``ld_sof``
+scan_en            in    1      scan shift enable and clock-gate test enable
+scan_in            in    4      scan chain inputs
+scan_out           out   4      scan chain outputs
+=================  ====  =====  ==================================================
+
+Cycles are counted from the cycle in which ``ld_sof`` is high. The distributor
+gives a partition at most one ``ld_sof`` in 1,020 cycles. All ``ul_`` outputs
+are zero outside the unload.
+
+Timing at the ports
+-------------------
+
+================================================  ===========================
+Event                                             Cycle
+================================================  ===========================
+``in_sof`` at the top port                        0
+``ld_sof`` at the partition port                  5
+``ul_sof`` at the partition port                  1,027
+``out_sof`` at the top port                       1,310
+``out_eof`` at the top port                       1,517
+================================================  ===========================
+
+Reset at the ports
+------------------
+
+A domain leaves reset at the fourth rising edge of its clock after its reset
+port rises, provided the reset rises at least 100 ps before that edge. From the
+following cycle its inputs are accepted. While a domain is in reset its inputs
+are ignored and its outputs are zero. The minimum reset length is 8 cycles of
+the domain's own clock.
+
+Where requests meet
+-------------------
+
+The outcome is fixed in every case below, and the reference model reproduces
+it.
+
+=================================================  =============================================
+Case                                               Outcome
+=================================================  =============================================
+Two proposals of one slot on one plane word        Both take effect. The second proposal starts
+(row 204, lanes 54 and 55)                         its reads after the first one's writes.
+Two proposed bits of one proposal in one plane     One word is written with both bits applied.
+word
+Crossing updates to one bank in consecutive        All take effect. A bank word is never read in
+proposals (components 37, 41, 37)                  the cycle it is written.
+A commit or backtrack changes the syndrome of a    The component's result is dropped when it
+component in flight                                reaches the flip unit, and it stays pending.
+A backtrack of a component that has already been   Not made. The proposal is vetoed and nothing
+backtracked in the frame                           changes.
+Issue read and flip-unit access to one bank        Not possible. The issue reads only in the first
+                                                   cycle of a slot time, which the flip unit
+                                                   never uses for a bank.
+``in_sof`` inside an open slot                     The open frame is marked as a format error and
+                                                   takes the beat. The new frame is dropped and
+                                                   counted.
+Ring write of ``config`` during traffic            A frame whose ``in_sof`` comes 12 ``ring_clk``
+                                                   cycles or more after the data word uses the
+                                                   new value. Earlier frames use the old or the
+                                                   new value, and each frame uses one value
+                                                   throughout.
+Ring access during ``ring_rst_n``                  Ignored. A data word whose command word was
+                                                   lost is dropped.
+Ring access during ``rst_n`` alone                 Executed. The registers are in the ring domain.
+                                                   The core uses the reset values until the
+                                                   configuration has been transferred again.
+``rst_n`` and ``ring_rst_n`` together               Both domains restart. The reset values are
+                                                   transferred once both have left reset.
+Two ring packets back to back                      Executed in order. A command word immediately
+                                                   after a data word starts a new packet.
+=================================================  =============================================
