@@ -7,8 +7,6 @@ module sram_256x64 (
     output wire [63:0] read_data
 );
 
-    // the shipped model ORs a write into the old word, so callers always
-    // write whole words formed from an earlier read
     fakeram_256x64 u_macro (
         .clk     (clk),
         .ce_in   (enable),

@@ -1,0 +1,98 @@
+{
+  "top": "hpcd_part",
+  "files": [
+    "rtl/bank_ports.v",
+    "rtl/bdd_decoder.v",
+    "rtl/bit_locator.v",
+    "rtl/clock_gate.v",
+    "rtl/decode_engine.v",
+    "rtl/flip_unit.v",
+    "rtl/gf_antilog.v",
+    "rtl/gf_cubic_roots.v",
+    "rtl/gf_log.v",
+    "rtl/gf_mul.v",
+    "rtl/gf_square.v",
+    "rtl/hpcd_part.v",
+    "rtl/mod255_add.v",
+    "rtl/mod255_csa.v",
+    "rtl/plane_store.v",
+    "rtl/regfile_64x64.v",
+    "rtl/sram_256x64.v",
+    "rtl/syndrome_array.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hpcd_tb",
+    "files": [
+      "rtl/config_cdc.v",
+      "rtl/counter_bank.v",
+      "rtl/event_counter.v",
+      "rtl/frame_table.v",
+      "rtl/hpcd.v",
+      "rtl/input_stage.v",
+      "rtl/output_buffer.v",
+      "rtl/payload_packer.v",
+      "rtl/reset_sync.v",
+      "rtl/return_chain.v",
+      "rtl/ring_node.v",
+      "rtl/ring_registers.v",
+      "rtl/sync_bit.v",
+      "tb/hpcd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=errors_low",
+      "+test=errors_high",
+      "+test=anchors",
+      "+test=format",
+      "+test=passes",
+      "+test=cutoff",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=ring"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hpcd_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/hpcd_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_frame",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Reed and Solomon, encoding paper"
+    ]
+  }
+}

@@ -1,0 +1,468 @@
+import os
+import random
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import channel, decoder, events, frame, hpcd_model
+from model.hpcd_model import CONFIG_WRITE, IN_SOF, IN_VALID, LATENCY, RING_RESET, RST_N, SLOT_CYCLES, Line
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+FIRST_INPUT = 20
+TAIL = 40
+GUARD = hpcd_model.CONFIG_GUARD
+WORKLOAD_RATE = 1.5e-3
+
+
+class Run:
+    def __init__(self, name, seed, purpose):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.purpose = purpose
+        self.lines = []
+        self.notes = []
+        self.end = 0
+        for cycle in range(16):
+            self.at(cycle).control &= ~RST_N
+        self.at(0).control |= RING_RESET
+
+    def at(self, cycle):
+        while len(self.lines) <= cycle:
+            self.lines.append(Line())
+        return self.lines[cycle]
+
+    def payload_beats(self, payload=None):
+        if payload is None:
+            payload = self.rng.getrandbits(frame.PAYLOAD_BITS)
+        return frame.beats_of(frame.frame_matrix(payload))
+
+    def frame(self, start, errors=(), payload=None, gaps=(), note="", beats=None):
+        if beats is None:
+            beats = self.payload_beats(payload)
+        beats = channel.apply(beats, errors)
+        for index, beat in enumerate(beats):
+            line = self.at(start + index)
+            line.control |= IN_VALID
+            line.data = beat
+        self.at(start).control |= IN_SOF
+        for index in gaps:
+            line = self.at(start + index)
+            line.control &= ~IN_VALID
+            line.data = self.rng.getrandbits(128)
+        self.end = max(self.end, start + LATENCY + frame.OUTPUT_WORDS)
+        self.notes.append(f"frame at cycle {start}: {note or f'{len(errors)} bit errors'}")
+        return start + SLOT_CYCLES
+
+    def stray(self, start, count):
+        for cycle in range(start, start + count):
+            line = self.at(cycle)
+            line.control |= IN_VALID
+            line.data = self.rng.getrandbits(128)
+        self.notes.append(f"beats without in_sof outside a slot in cycles {start} to {start + count - 1}")
+
+    def config(self, cycle, value):
+        line = self.at(cycle)
+        line.control |= CONFIG_WRITE
+        line.config = value
+        self.notes.append(f"config write of max_passes {value} at cycle {cycle}")
+
+    def ring_reset(self, cycle):
+        self.at(cycle).control |= RING_RESET
+        self.notes.append(f"ring reset at cycle {cycle}")
+
+    def core_reset(self, cycle, length=8):
+        for offset in range(length):
+            self.at(cycle + offset).control &= ~RST_N
+        self.notes.append(f"rst_n low in cycles {cycle} to {cycle + length - 1}, inputs accepted from cycle {cycle + length + 4}")
+        return cycle + length + hpcd_model.RESET_RELEASE_EDGE
+
+    def finish(self):
+        self.at(self.end + TAIL)
+        return hpcd_model.Model(self.lines)
+
+
+def random_errors(rng, rate):
+    return channel.random_errors(rng, rate)
+
+
+# directed error patterns
+def three_in_half():
+    # component 0 flips positions 130, 140 and 150, rows 130, 140, 150 lanes 124, 114, 104 of the upper half
+    return channel.component_errors(0, (130, 140, 150))
+
+
+def same_plane_word():
+    # components 4 and 5 share one slot and flip row 204 lanes 54 and 55
+    return channel.component_errors(4, (200,)) | channel.component_errors(5, (199,))
+
+
+def bank_sequence():
+    # component 33 updates 37 and 41, then component 34 updates 37, all in bank 1
+    return channel.component_errors(33, (4, 8)) | channel.component_errors(34, (3,))
+
+
+def five_flips(rng, completer, component=10):
+    # component miscorrects three bits in pass 1 and proposes two more in pass 2
+    def accept(position):
+        return component + 40 < channel.crossing(component, position) < 200
+
+    while True:
+        word = completer.weight_eight(rng, component, (), accept)
+        chosen = sorted(word, key=lambda p: channel.crossing(component, p))
+        true_errors = rng.sample(chosen, 5)
+        errors = channel.component_errors(component, true_errors)
+        ordered = sorted(true_errors, key=lambda p: channel.crossing(component, p))
+
+        # the three later crossings hold four errors each, so they fail in pass 1
+        for position in ordered[2:]:
+            other = channel.crossing(component, position)
+            extra = rng.sample([q for q in range(1, 255) if other + 8 < (other + q) % 255 < 250], 3)
+            errors ^= channel.component_errors(other, extra)
+        return errors
+
+
+def twin(rng, completer, first, second):
+    # first and second each hold seven errors that complete a weight-8 word through their shared bit
+    errors = set()
+    low = max(first, second) + 8
+    for owner, other in ((first, second), (second, first)):
+        shared = (other - owner) % 255
+        word = completer.weight_eight(rng, owner, (shared,), lambda p: low < channel.crossing(owner, p) < 250)
+        errors ^= channel.component_errors(owner, word - {shared})
+    return errors
+
+
+def triple(rng, completer, owner, first, second):
+    # owner miscorrects the bits it shares with first and second, which then hold seven errors each
+    low = max(owner, first, second) + 8
+    shared = ((first - owner) % 255, (second - owner) % 255)
+    word = completer.weight_eight(rng, owner, shared, lambda p: low < channel.crossing(owner, p) < 250)
+    errors = channel.component_errors(owner, word - set(shared))
+    for other in (first, second):
+        position = (owner - other) % 255
+        word = completer.weight_eight(rng, other, (position,), lambda p: low < channel.crossing(other, p) < 250)
+        errors ^= channel.component_errors(other, word - {position})
+    return errors
+
+
+def decode_errors(errors, max_passes=8):
+    return decoder.Decode(channel.apply([0] * frame.ROWS, errors), max_passes)
+
+
+def kinds(result):
+    found = events.specials(result)
+    found.update(event.kind for event in result.events)
+    return found
+
+
+def search(rng, build, wanted, limit=400):
+    for _ in range(limit):
+        errors = build(rng)
+        result = decode_errors(errors)
+        found = kinds(result)
+        if all(found[name] for name in wanted):
+            return errors, result
+    raise RuntimeError(f"no pattern reached {wanted}")
+
+
+# runs
+def workload():
+    run = Run("workload", 101, "Sustained back-to-back frames through all four partitions at a bit error rate "
+                               f"of {WORKLOAD_RATE}. The mean interval between out_sof pulses is 255 cycles.")
+    start = FIRST_INPUT
+    for _ in range(24):
+        start = run.frame(start, random_errors(run.rng, WORKLOAD_RATE))
+    return run
+
+
+def errors_low():
+    run = Run("errors_low", 102, "Frames at low bit error rates that converge in one or two passes, with an "
+                                 "error-free frame and all-zero and all-one payloads.")
+    start = run.frame(FIRST_INPUT, note="no errors")
+    start = run.frame(start, random_errors(run.rng, 3e-4), payload=0, note="all-zero payload")
+    start = run.frame(start + 17, random_errors(run.rng, 5e-4), payload=(1 << frame.PAYLOAD_BITS) - 1,
+                      note="all-one payload")
+    for rate in (5e-4, 8e-4, 1e-3, 1e-3, 1.2e-3):
+        start = run.frame(start + run.rng.randrange(0, 40), random_errors(run.rng, rate))
+    return run
+
+
+def errors_high(completer):
+    run = Run("errors_high", 103, "Heavy errors. Random frames at bit error rates of 3e-3 to 1e-2 are cut off, "
+                                  "and frames with miscorrecting components make backtracks and anchor vetoes.")
+    rng = run.rng
+    start = FIRST_INPUT
+    for rate in (3e-3, 5e-3, 1e-2):
+        start = run.frame(start, random_errors(rng, rate), note=f"bit error rate {rate}")
+    errors, _ = search(rng, lambda r: triple(r, completer, r.randrange(0, 60), r.randrange(61, 90),
+                                             r.randrange(91, 120)), ("backtrack", "veto_anchors"))
+    start = run.frame(start, errors | random_errors(rng, 5e-4), note="miscorrection of two anchored bits")
+    errors, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
+    start = run.frame(start, errors | random_errors(rng, 1e-3), note="twin miscorrection and rate 1e-3")
+    start = run.frame(start, random_errors(rng, 2e-2), note="bit error rate 2e-2")
+    return run
+
+
+def anchors(completer):
+    run = Run("anchors", 104, "Directed frames for the flip unit: anchor set, vetoes by two anchors and by the log "
+                              "limit, backtrack, stale drops, three bits in one plane half, two proposals on one "
+                              "plane word, updates 37, 41, 37 of bank 1, and reads of a lazily cleared anchor half.")
+    rng = run.rng
+
+    # frames 0 to 3 fill the plane pairs that frames 4 to 7 take as anchor pairs
+    start = FIRST_INPUT
+    first_beats = run.payload_beats()
+    start = run.frame(start, random_errors(rng, 1e-3), beats=first_beats)
+    for _ in range(3):
+        start = run.frame(start, random_errors(rng, 1e-3))
+
+    # frame 4 reads row 130 lower half after frame 0 left ones there
+    lane = next(lane for lane in range(1, 64) if (first_beats[130] >> lane) & 1)
+    errors = three_in_half() | channel.component_errors(130, (lane + 1,))
+    start = run.frame(start, errors, note=f"component 0 flips 130, 140, 150; component 130 position {lane + 1} "
+                                          "meets a clear lower half of row 130")
+    start = run.frame(start, same_plane_word(), note="components 4 and 5 flip row 204 lanes 54 and 55")
+    start = run.frame(start, bank_sequence(), note="components 33 and 34 update 37, 41, 37 in bank 1")
+    start = run.frame(start, five_flips(rng, completer), note="component 10 commits three flips, then two more are vetoed")
+    errors, _ = search(rng, lambda r: triple(r, completer, r.randrange(0, 40), r.randrange(41, 80),
+                                             r.randrange(81, 120)), ("backtrack", "veto_anchors"))
+    start = run.frame(start, errors, note="one component miscorrects two bits that become anchors")
+    errors, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
+    start = run.frame(start, errors, note="two components miscorrect through their shared bit")
+    return run
+
+
+def format_errors():
+    run = Run("format", 105, "Input format: valid gaps, early in_sof, idle gaps, and beats outside slots.")
+    rng = run.rng
+    start = run.frame(FIRST_INPUT, random_errors(rng, 5e-4))
+    start = run.frame(start, random_errors(rng, 5e-4), gaps=(100, 101, 102, 103), note="valid gap in beats 100 to 103")
+    run.stray(start + 20, 30)
+    start += 100
+
+    # early in_sof at beat 120, the dropped frame runs on past the slot
+    early = run.frame(start, random_errors(rng, 5e-4), note="open frame of an early in_sof")
+    run.frame(start + 120, random_errors(rng, 5e-4), note="early in_sof at beat 120, dropped")
+    start = early + 120
+    start = run.frame(start, random_errors(rng, 5e-4), gaps=(1, 254), note="valid gaps in beats 1 and 254")
+    start = run.frame(start, random_errors(rng, 5e-4), note="back to back")
+    last = run.frame(start, random_errors(rng, 5e-4), note="open frame of an early in_sof on its last beat")
+    run.frame(start + 254, random_errors(rng, 5e-4), note="early in_sof at beat 254, dropped")
+    start = last + 254 + 3
+    run.frame(start, random_errors(rng, 5e-4))
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", 106, "rst_n alone in mid-traffic. The burst of frame 0 stops, frames in flight are lost, "
+                                 "and a frame opens in the first cycle after the reset ends. Counters and frame "
+                                 "numbers restart.")
+    rng = run.rng
+    start = FIRST_INPUT
+    for _ in range(6):
+        start = run.frame(start, random_errors(rng, 1e-3))
+    start = run.core_reset(FIRST_INPUT + LATENCY + 70)
+    for _ in range(6):
+        start = run.frame(start, random_errors(rng, 1e-3))
+    return run
+
+
+def two_pass_errors(rng, rate=1.5e-3):
+    # random errors that converge with eight passes but not with one
+    while True:
+        errors = random_errors(rng, rate)
+        full = decode_errors(errors, 8)
+        if full.nonzero() or full.cutoff or full.passes < 2:
+            continue
+        if decode_errors(errors, 1).nonzero():
+            return errors
+
+
+def ring_reset():
+    run = Run("ring_reset", 107, "A config write of max_passes 1 during traffic, then ring_rst_n alone in mid-traffic, "
+                                 "after which frames use the reset value again. Every frame needs two passes.")
+    rng = run.rng
+    start = run.frame(FIRST_INPUT, two_pass_errors(rng))
+    last = start = run.frame(start, two_pass_errors(rng))
+    run.config(last - SLOT_CYCLES + GUARD, 1)
+    start = last - SLOT_CYCLES + 2 * GUARD
+    start = run.frame(start, two_pass_errors(rng), note="max_passes 1")
+    start = run.frame(start, two_pass_errors(rng), note="max_passes 1")
+    run.ring_reset(start - SLOT_CYCLES + GUARD)
+    start = start - SLOT_CYCLES + 2 * GUARD
+    start = run.frame(start, two_pass_errors(rng), note="reset value")
+    run.frame(start, two_pass_errors(rng), note="reset value")
+    return run
+
+
+def both_resets():
+    run = Run("both_resets", 108, "rst_n and ring_rst_n together at their minimum length, at offsets of 0, 40, 80 "
+                                  "and 120 cycles after a config write of max_passes 1, each with a frame in flight "
+                                  "that is lost. Every later frame uses the reset value and needs two passes.")
+    rng = run.rng
+    start = 200
+    for offset in (0, 40, 80, 120):
+        run.frame(start, two_pass_errors(rng), note="in flight at the resets, lost")
+        write = start + GUARD
+        run.config(write, 1)
+        run.ring_reset(write + offset)
+        release = run.core_reset(write + offset)
+        after = release - hpcd_model.RESET_RELEASE_EDGE + GUARD
+        run.frame(after, two_pass_errors(rng), note="after both resets")
+        start = after + LATENCY + frame.OUTPUT_WORDS + 10 - GUARD - offset
+    return run
+
+
+def ring():
+    run = Run("ring", 109, "Light traffic at the reset configuration while the testbench reads and writes "
+                           "registers through the ring. Register writes that the testbench makes on its own must "
+                           "leave max_passes at its reset value.")
+    rng = run.rng
+    start = FIRST_INPUT
+    for _ in range(3):
+        start = run.frame(start, random_errors(rng, 1e-3))
+    start += 1500
+    for _ in range(2):
+        start = run.frame(start, random_errors(rng, 1e-3))
+    return run
+
+
+def passes(completer):
+    run = Run("passes", 110, "max_passes set by config writes to 0, 1, 3 and 15 (above the limit of 8), each for "
+                             "the same two error patterns, which need several passes.")
+    rng = run.rng
+    slow = five_flips(rng, completer)
+    slower, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
+    start = FIRST_INPUT
+    for value in (None, 0, 1, 3, 15):
+        if value is not None:
+            run.config(start - SLOT_CYCLES + GUARD, value)
+            start = start - SLOT_CYCLES + 2 * GUARD
+        label = "reset value" if value is None else f"max_passes {value}"
+        start = run.frame(start, slow, note=f"five-flip pattern, {label}")
+        start = run.frame(start, slower, note=f"twin pattern, {label}")
+    return run
+
+
+def cutoff_cases(completer):
+    run = Run("cutoff", 111, "Frames that reach the cut-off with the flip unit busy: a commit and a backtrack that "
+                             "run past cycle 1005, a proposal that starts in cycle 1004, a converged frame whose pass "
+                             "has not ended, and a cut-off at a slot time boundary.")
+    rng = run.rng
+    wanted = [
+        ("commit running at the cut-off", lambda r: random_errors(r, 4e-3),
+         lambda d: d.events[-1].kind == "commit" and d.events[-1].start + 11 > decoder.CUTOFF_CYCLE + 5),
+        ("backtrack running at the cut-off",
+         lambda r: triple(r, completer, r.randrange(0, 40), r.randrange(41, 80), r.randrange(81, 120))
+         | random_errors(r, r.choice((2e-3, 2.3e-3, 2.6e-3))),
+         lambda d: d.events[-1].kind == "backtrack" and d.events[-1].start + 15 > decoder.CUTOFF_CYCLE),
+        ("proposal starting in cycle 1004", lambda r: random_errors(r, 3e-3),
+         lambda d: d.events[-1].start == decoder.CUTOFF_CYCLE - 1),
+        ("converged while the pass runs on", lambda r: random_errors(r, 2e-3),
+         lambda d: d.nonzero() == 0),
+        ("cut off at a slot time boundary", lambda r: random_errors(r, 1e-2),
+         lambda d: d.events[-1].start + d.events[-1].cost <= decoder.CUTOFF_CYCLE),
+    ]
+    start = FIRST_INPUT
+    for note, build, accept in wanted:
+        for _ in range(3000):
+            errors = build(rng)
+            result = decode_errors(errors)
+            if result.cutoff and accept(result):
+                break
+        else:
+            raise RuntimeError(f"no frame found: {note}")
+        start = run.frame(start, errors, note=note)
+    start = run.frame(start, random_errors(rng, 3e-3))
+    return run
+
+
+# files
+def describe(run, model):
+    results = [item.decode for item in model.frames]
+    total = events.summarize(results)
+    lines = [f"run: {run.name}", f"cycles: {len(run.lines)}", "", run.purpose, "", "stimulus:"]
+    lines += [f"  {note}" for note in run.notes]
+    lines += ["", "frames (number, in_sof cycle, partition, max_passes, format_error, converged, cutoff, passes, "
+                  "nonzero, flips, backtracks, retired, out_sof cycle):"]
+    for item in model.frames:
+        result = item.decode
+        silenced = model.silenced_from(item)
+        out = item.sof + LATENCY
+        shown = "lost" if silenced is not None and silenced <= out else str(out)
+        lines.append(f"  {item.number:3d} {item.sof:6d} {item.partition} {item.max_passes:2d} {int(item.format_error)} "
+                     f"{int(result.nonzero() == 0)} {int(result.cutoff)} {result.passes} {result.nonzero():3d} "
+                     f"{result.flips:3d} {result.backtracks:2d} {result.retired:3d} {shown}")
+    lines += ["", f"dropped frames: {len(model.dropped)}", "", "events over all frames:"]
+    for name in events.KINDS + events.SPECIALS:
+        lines.append(f"  {name:24s} {total[name]}")
+    lines += ["", "counters 0x10 to 0x1d:"]
+    for index, name in enumerate(hpcd_model.COUNTER_NAMES):
+        low, high = model.counters[2 * index:2 * index + 2]
+        lines.append(f"  {name:14s} {high << 16 | low}")
+    return "\n".join(lines) + "\n", total
+
+
+def write(run, model):
+    folder = os.path.join(CASES, run.name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stim.hex"), "w") as handle:
+        handle.writelines(line.encode() + "\n" for line in run.lines)
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.writelines(hpcd_model.expect_line(value) + "\n" for value in model.expect)
+    with open(os.path.join(folder, "counters.hex"), "w") as handle:
+        handle.writelines(f"{value:04x}\n" for value in model.counters)
+    text, total = describe(run, model)
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write(text)
+    return total
+
+
+ANCHOR_TARGETS = (
+    ("anchor set", "anchor_set"),
+    ("veto by two anchors", "veto_anchors"),
+    ("veto with a backtrack", "backtrack"),
+    ("veto, other already backtracked", "veto_backtracked"),
+    ("veto by the log limit", "veto_log"),
+    ("stale drop", "stale"),
+    ("three bits in one plane half", "three_bits_one_half"),
+    ("two proposals of a slot on one word", "same_word_in_slot"),
+    ("lazy clear read", "lazy_clear"),
+    ("bank updates 37, 41, 37", "bank_aba"),
+)
+
+
+def anchor_table(model):
+    rows = []
+    for label, name in ANCHOR_TARGETS:
+        frames = [item.number for item in model.frames if events.specials(item.decode)[name]
+                  or any(event.kind == name for event in item.decode.events)]
+        count = sum(events.specials(item.decode)[name] + sum(1 for event in item.decode.events if event.kind == name)
+                    for item in model.frames)
+        rows.append(f"  {label:38s} {count:4d}  frames {frames if frames else 'none'}")
+    return "\n".join(rows)
+
+
+def main():
+    completer = channel.Completer()
+    builders = [workload, errors_low, lambda: errors_high(completer), lambda: anchors(completer), format_errors,
+                core_reset, ring_reset, both_resets, ring, lambda: passes(completer), lambda: cutoff_cases(completer)]
+    total_size = 0
+    for build in builders:
+        run = build()
+        model = run.finish()
+        total = write(run, model)
+        folder = os.path.join(CASES, run.name)
+        size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
+        total_size += size
+        print(f"{run.name:12s} {len(run.lines):6d} cycles {len(model.frames):3d} frames {size // 1024:6d} KiB "
+              f"converged {total['converged']} cutoff {total['cutoff']} backtracks {total['backtracks']}")
+        if run.name == "anchors":
+            print(anchor_table(model))
+    print(f"total {total_size // 1024} KiB")
+
+
+if __name__ == "__main__":
+    main()

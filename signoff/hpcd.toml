@@ -1,0 +1,29 @@
+include = "signoff/hpcd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hpcd/1_synth.v"
+odb = "build/hpcd/6_final.odb"
+gds = "build/hpcd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpcd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpcd.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "hpcd_part"
+lef = "build/hpcd_part/views/hpcd_part.lef"
+gds = "build/hpcd_part/6_final.gds"
+lib = { slow = "build/hpcd_part/views/hpcd_part_slow.lib", fast = "build/hpcd_part/views/hpcd_part_fast.lib", typical = "build/hpcd_part/views/hpcd_part_typical.lib" }

@@ -1,0 +1,23 @@
+include = "signoff/hpcd_part.limits.toml"
+design = "designs/hpcd_part.json"
+
+[files]
+synth = "build/hpcd_part/1_synth.v"
+odb = "build/hpcd_part/6_final.odb"
+gds = "build/hpcd_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpcd_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpcd_part.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
