@@ -44,7 +44,9 @@ Plan review
                                                             one's writes.
 11    Crossing updates 37, 41, 37 on one bank      serious   Write port driven from the modify logic;   ``flip_unit`` assertion of no same-cycle
       lose one update with registered regfile               the schedule never reads a word in the     read and write of one bank word;
-      inputs.                                               cycle it is written.                       commit-pipeline Murphi model.
+      inputs.                                               cycle it is written. The closest such      commit-pipeline Murphi model (empty
+                                                            sequence the schedule allows spans 11      bypass set); ``+test=anchors`` (bank 1
+                                                            cycles.                                    updates 37, 41, 37).
 12    Top channels cannot carry the planned        serious   Horizontal top runs on M2, M4 and M6 in    Floorplan check of the top; top global
       buses.                                                channels and margins, one broadcast        route.
                                                             ``ld_data`` bus, OR-merged ``ul_``.

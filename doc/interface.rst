@@ -84,9 +84,66 @@ Reset at the ports
 
 A domain leaves reset at the fourth rising edge of its clock after its reset
 port rises, provided the reset rises at least 100 ps before that edge. From the
-following cycle its inputs are accepted. While a domain is in reset its inputs
-are ignored and its outputs are zero. The minimum reset length is 8 cycles of
+following cycle its inputs are accepted. The reset reaches the logic at the
+third rising edge after it is asserted. From the cycle after that edge until
+the domain leaves reset its inputs are ignored and its outputs are zero. The minimum reset length is 8 cycles of
 the domain's own clock.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 16-bit words through the eight decoders of the
+chip, clocked by ``ring_clk``. A packet is a command word, marked by
+``ring_in_sop``, followed in the next cycle by a data word.
+
+==========  ===========  ===================================================
+Bits        Field        Meaning
+==========  ===========  ===================================================
+15          done         the packet has been executed by a node
+14:12       hop          nodes to pass before the target
+11          write        1 for a write, 0 for a read
+10:8        reserved     0
+7:0         address      register address
+==========  ===========  ===================================================
+
+Every node forwards each word one cycle later. A node that receives a command
+word with done clear and hop zero is the target: it forwards the command with
+done set, and when the data word follows in the next cycle it writes it, or
+for a read forwards the register's value in its place. A command word with done
+clear and hop not zero is forwarded with hop less one. A data word whose
+preceding cycle did not carry a command word is dropped, so a word lost in a
+reset cannot shift the framing of later packets. A command word without a data
+word is forwarded and has no effect.
+
+Registers
+---------
+
+=========  =============  ====  =====================================================
+Address    Name           Type  Function
+=========  =============  ====  =====================================================
+0x00       id             RO    0x4843
+0x01       config         RW    bits 3:0 max_passes, reset 2 x DECODERS; values
+                                above 2 x DECODERS act as 2 x DECODERS
+0x02       snapshot       WO    a write copies every counter into the snapshot
+0x03       ring_status    RO    bit 0 config transfer pending, bit 1 snapshot busy
+0x10-0x11  frames         RO    accepted frames, low and high half
+0x12-0x13  dropped        RO    frames dropped by an early ``in_sof``
+0x14-0x15  format_errors  RO    frames marked as format errors
+0x16-0x17  failures       RO    frames that did not converge
+0x18-0x19  flips          RO    sum of the flips field
+0x1a-0x1b  backtracks     RO    sum of the backtracks field
+0x1c-0x1d  cutoffs        RO    frames ended by the cut-off
+=========  =============  ====  =====================================================
+
+Reads of other addresses, of ``snapshot`` and of unused bits return zero, and
+writes to read-only or unused addresses are ignored. ``config`` reads back the
+four bits written, and the limit is applied to the core's copy. In
+``ring_status``, bit 0 is set from a config write until the ring sees the
+acknowledge, and bit 1 is set from a snapshot write until the snapshot
+registers are loaded. A snapshot write while bit 1 is set makes one more copy.
+Counters are 32 bits in the core domain and wrap. A frame is counted in failures, flips,
+backtracks and cutoffs when its status leaves the partition. Counter reads
+return the last snapshot.
 
 Where requests meet
 -------------------

@@ -107,8 +107,9 @@ and a slot carries the snapshot's components of one group, one to each
 decoder. Groups without a pending component are skipped. Because bank =
 component mod 4 and G <= 4, the components of a slot lie in distinct banks.
 
-The decode ends when a pass would start with an empty snapshot, when
-``cfg_max_passes`` passes have been run, or at the cut-off. A pass starts only
+The decode ends when a pass would start with an empty snapshot, at the cut-off,
+or after the last drain slot time of pass number ``cfg_max_passes`` (no
+snapshot is then taken). A pass starts only
 after every result of the previous pass has retired, so each pass sees all the
 commits of the one before it.
 
@@ -119,9 +120,9 @@ The flip unit takes proposals in component order, each against the state that
 every earlier proposal left. For a proposal of component c it applies the
 first rule that matches.
 
-1. Stale. If the syndrome word of c was written by another component's commit
-   or backtrack after the decoder read it, the proposal is dropped and c stays
-   pending.
+1. Stale. If the flip unit wrote the syndrome word of c after the decoder read
+   it (a crossing update for another proposal, or a backtrack, including a
+   backtrack of c itself), the proposal is dropped and c stays pending.
 2. Empty or failed. Nothing changes.
 3. Two or more proposed bits are anchored. The proposal is vetoed and nothing
    changes.
@@ -136,9 +137,10 @@ first rule that matches.
    proposed positions added where absent and removed where present) would hold
    more than four positions. The proposal is vetoed.
 6. Commit. Every proposed bit is flipped, each crossing component's syndrome is
-   updated, c's syndrome becomes zero and its log becomes the net set. A
-   flipped bit whose crossing component is then zero becomes an anchor, since
-   both components agree on it.
+   updated, c's syndrome becomes zero and its log becomes the net set. The own
+   word is written from the word that the decoder read, with its backtracked
+   flag kept. A flipped bit whose crossing component is then zero becomes an
+   anchor, since both components agree on it.
 
 The flip log of a component is the net set of its own flips since the frame
 started. Crossing updates from other components do not enter it. Anchors are
@@ -184,6 +186,10 @@ less the longest proposal (15 cycles), so every plane access of the flip unit
 ends before the unload starts in cycle 1,020. A decode that has not ended by
 then is cut off: the proposal in the flip unit finishes, every later proposal
 and every result in flight is discarded, and the components stay as they are.
+The cutoff bit is set when a slot time (a snapshot slot time included) or a
+proposal would start in cycle 1,005 or later. A frame can therefore end both
+converged and cut off, when the snapshot that would have been empty falls
+after the cut-off.
 
 Status
 ~~~~~~
@@ -198,7 +204,7 @@ Bits      Field              Meaning
 2         format_error       the frame's input slot had a valid gap or an early
                              ``in_sof`` (set by the top level)
 3         reserved           0
-7:4       passes             passes started, 0 to 8
+7:4       passes             snapshots that were not empty, 0 to 8
 16:8      nonzero            components not zero at the end, 0 to 256
 26:17     flips              bits flipped by commits, 0 to 1,023
 35:27     backtracks         backtracks made, 0 to 256
@@ -245,7 +251,8 @@ Anchor clear
 The anchor pair still holds the bits of an earlier frame when a frame starts.
 It is cleared lazily by 510 valid bits, one for each row half, which are reset
 at ``ld_sof``. A row half whose valid bit is clear reads as zero anchors, and
-the flip unit's first write to a half sets its valid bit. A flip writes only
+every anchor write to a half sets its valid bit, also when the word written is
+zero. A flip writes only
 one half, so whole-row valid bits would expose stale anchors in the other half.
 
 Syndrome array
@@ -256,7 +263,8 @@ the row to component r (lanes 0 to 126 at positions 1 to 127, lane 127 at
 position 255), and a 127-stage systolic accumulator adds lane d-1 to the
 partial syndrome of component (r+d) mod 255 at position 255-d. The stage for
 component r leaves the accumulator as row r arrives, and component r is
-written to its bank in cycle r. The partials of components 0 to 126 that rows
+written to its bank in cycle r + 2 (component 254 in cycle 287, where bank 2
+is free of flush traffic). The partials of components 0 to 126 that rows
 128 to 254 add are still in the accumulator at cycle 255. They are merged by
 read-modify-write through fixed taps at stages 1, 34, 67 and 100, which hold
 components of four different banks, in 33 cycles, and component 255, whose
@@ -337,8 +345,11 @@ Cycle        Commit
 8, 9, 10     write the anchor word of bit 1, 2, 3
 ===========  ===============================================================
 
-Two proposed bits in one plane word share its write: each write carries the
-word read for its own bit with every proposed bit of that word applied. The
+Every plane write carries the word read for it with every change that the
+proposal makes to that word applied. Two proposed bits in one word share its
+write, and in a backtrack the anchor clears of o's log bits and of the
+conflicting bit are merged the same way, so the write in cycle 14 cannot
+restore an anchor that cycles 10 to 13 cleared. The
 first plane write of a proposal is made at the fifth edge after it starts,
 which is the specification's bound. Writes for absent bits are not made.
 
@@ -356,6 +367,10 @@ Cycle        Veto with a backtrack of o
 11 to 14     write crossing words 1 to 4
 14           write the anchor word of the conflicting bit
 ===========  ===============================================================
+
+The bank outputs of an issue read are held from the cycle after the read
+until the decoders take them, because the flip unit's own bank reads, from
+cycle 4 of a proposal, replace the regfile output.
 
 Proposals are processed one at a time. A proposal starts its plane reads only
 after every plane write of the proposal before it has been made, so the plane
@@ -378,6 +393,11 @@ cycle after the slot ends or later.
   format error. The new frame is dropped and counted, and the beat is taken as
   an ordinary beat of the open frame.
 * A beat outside a slot without ``in_sof`` is discarded.
+* ``in_sof`` with ``in_valid`` low is ignored, and inside a slot that cycle is
+  a gap.
+
+A frame is counted in frames when its slot opens, in dropped at the early
+``in_sof``, and in format_errors when its slot closes.
 
 Accepted frames are numbered from 0 after reset and dealt to partition
 (number mod 4). Since slots last 255 cycles, a partition never receives a new
@@ -414,53 +434,9 @@ idle cycles.
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is a daisy chain of 16-bit words through the eight decoders of the
-chip, clocked by ``ring_clk``. A packet is a command word, marked by
-``ring_in_sop``, followed in the next cycle by a data word.
-
-==========  ===========  ===================================================
-Bits        Field        Meaning
-==========  ===========  ===================================================
-15          done         the packet has been executed by a node
-14:12       hop          nodes to pass before the target
-11          write        1 for a write, 0 for a read
-10:8        reserved     0
-7:0         address      register address
-==========  ===========  ===================================================
-
-Every node forwards each word one cycle later. A node that receives a command
-word with done clear and hop zero is the target: it forwards the command with
-done set, and when the data word follows in the next cycle it writes it, or
-for a read forwards the register's value in its place. A command word with done
-clear and hop not zero is forwarded with hop less one. A data word whose
-preceding cycle did not carry a command word is dropped, so a word lost in a
-reset cannot shift the framing of later packets. A command word without a data
-word is forwarded and has no effect.
-
-Registers
-~~~~~~~~~
-
-=========  =============  ====  =====================================================
-Address    Name           Type  Function
-=========  =============  ====  =====================================================
-0x00       id             RO    0x4843
-0x01       config         RW    bits 3:0 max_passes, reset 2 x DECODERS; values
-                                above 2 x DECODERS act as 2 x DECODERS
-0x02       snapshot       WO    a write copies every counter into the snapshot
-0x03       ring_status    RO    bit 0 config transfer pending, bit 1 snapshot busy
-0x10-0x11  frames         RO    accepted frames, low and high half
-0x12-0x13  dropped        RO    frames dropped by an early ``in_sof``
-0x14-0x15  format_errors  RO    frames marked as format errors
-0x16-0x17  failures       RO    frames that did not converge
-0x18-0x19  flips          RO    sum of the flips field
-0x1a-0x1b  backtracks     RO    sum of the backtracks field
-0x1c-0x1d  cutoffs        RO    frames ended by the cut-off
-=========  =============  ====  =====================================================
-
-Reads of other addresses return zero, and writes to them are ignored. Counters
-are 32 bits in the core domain and wrap. A frame is counted in failures, flips,
-backtracks and cutoffs when its status leaves the partition. Counter reads
-return the last snapshot.
+The ring node, the registers, the configuration crossing and the counters sit
+in the hub. The packet format and the registers are given in the interface
+description (``doc/interface.rst``).
 
 Clocks, resets and modes
 ------------------------
@@ -496,14 +472,16 @@ the synchronously reset flip-flops only at clock edges. Every other flip-flop
 resets synchronously and can be a scan flop. A domain leaves reset at the
 fourth rising edge of its clock after the reset rises (if it rises at least
 100 ps before that edge), and its input ports accept a transfer from the next
-cycle on. While a domain is in reset its input ports accept nothing and its
-outputs are zero.
+cycle on. The reset reaches the logic at the third rising edge after it is
+asserted, so the outputs are zero from the cycle after that edge until the
+domain leaves reset, and its input ports accept nothing in that time.
 
 * ``rst_n`` alone clears the core: frames in flight are lost, the output stops,
   the counters and frame numbers restart from zero, and the core's copy of the
   configuration returns to the reset values. The core asks for the
   configuration again, and frames use the reset values until the transfer
-  completes. The ring keeps its registers and its snapshot.
+  completes, which is within 12 ``ring_clk`` cycles after the core leaves
+  reset. The ring keeps its registers and its snapshot.
 * ``ring_rst_n`` alone clears the ring node, the registers and the snapshot.
   The reset values are then transferred to the core, and frames use the old
   core copy until the transfer completes. Decoding goes on.

@@ -802,7 +802,8 @@ begin
   capture_stage := 0;
 end;
 
--- the decoder copies the bank output in the cycle after the issue read, before a flip unit read can replace it
+-- the decoder copies the bank output in the cycle after the issue read, before a flip unit
+-- read can replace it
 procedure capture();
 var
   b: bank_t;

@@ -14,7 +14,7 @@ $(MURPHI_VERIFIERS): $(MURPHI_BUILD)/%: $(MURPHI_BUILD)/%.c
 
 # a model fails on any error, an unmet cover, or a run past the limit
 model: $(MURPHI_VERIFIERS)
-	failed=""; \
+	@failed=""; \
 	for name in $(MURPHI_MODELS); do \
 	    log=$(MURPHI_BUILD)/$$name.log; \
 	    start=$$(date +%s); \
