@@ -12,13 +12,14 @@
     "rtl/flip_unit.v",
     "rtl/frame_table.v",
     "rtl/gf_antilog.v",
+    "rtl/gf_cube_root.v",
     "rtl/gf_cubic_roots.v",
     "rtl/gf_log.v",
-    "rtl/gf_mul.v",
-    "rtl/gf_square.v",
+    "rtl/gf_power.v",
     "rtl/hpcd.v",
     "rtl/hpcd_part.v",
     "rtl/input_stage.v",
+    "rtl/lookup_table.v",
     "rtl/mod255_add.v",
     "rtl/mod255_csa.v",
     "rtl/output_buffer.v",
@@ -79,7 +80,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },

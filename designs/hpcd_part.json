@@ -8,11 +8,12 @@
     "rtl/decode_engine.v",
     "rtl/flip_unit.v",
     "rtl/gf_antilog.v",
+    "rtl/gf_cube_root.v",
     "rtl/gf_cubic_roots.v",
     "rtl/gf_log.v",
-    "rtl/gf_mul.v",
-    "rtl/gf_square.v",
+    "rtl/gf_power.v",
     "rtl/hpcd_part.v",
+    "rtl/lookup_table.v",
     "rtl/mod255_add.v",
     "rtl/mod255_csa.v",
     "rtl/plane_store.v",
@@ -67,7 +68,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -5,7 +5,7 @@ import sys
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import channel, decoder, events, frame, hpcd_model
+from model import channel, decoder, directed, events, frame, hpcd_model
 from model.hpcd_model import CONFIG_WRITE, IN_SOF, IN_VALID, LATENCY, RING_RESET, RST_N, SLOT_CYCLES, Line
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -24,6 +24,7 @@ class Run:
         self.lines = []
         self.notes = []
         self.end = 0
+        self.report = None
         for cycle in range(16):
             self.at(cycle).control &= ~RST_N
         self.at(0).control |= RING_RESET
@@ -379,6 +380,28 @@ def cutoff_cases(completer):
     return run
 
 
+def hazards(completer):
+    run = Run("hazards", 112, "Directed frames for the pipeline hazards: a stale drop in the slot time of the read, "
+                              "backtracks of a component in flight followed by vetoes because it is already "
+                              "backtracked, backtracks whose anchor clear shares a row half with a log bit that is "
+                              "committed again later, and issue reads while commits read the same bank.")
+    rng = run.rng
+    errors, note = directed.stale_in_slot()
+    start = run.frame(FIRST_INPUT, errors, note=note)
+    for same_slot in (True, False):
+        errors, note = directed.search(rng, lambda r: directed.backtrack_in_flight(completer, r, same_slot),
+                                       ("h2_in_flight", "h2_veto"))
+        start = run.frame(start, errors, note=note)
+    for upper in (True, False):
+        errors, note = directed.search(rng, lambda r: directed.merged_anchor_clear(completer, r, upper),
+                                       ("h3_merge", "h3_commit"))
+        start = run.frame(start, errors, note=note)
+    for _ in range(2):
+        start = run.frame(start, random_errors(rng, WORKLOAD_RATE), note=f"bit error rate {WORKLOAD_RATE}")
+    run.report = directed.report
+    return run
+
+
 # files
 def describe(run, model):
     results = [item.decode for item in model.frames]
@@ -406,6 +429,13 @@ def describe(run, model):
 
 
 def write(run, model):
+    text, total = describe(run, model)
+    if run.report:
+        extra, found = run.report([item.decode for item in model.frames])
+        missing = [name for name, _ in directed.HAZARDS if not found[name]]
+        if missing:
+            raise RuntimeError(f"run {run.name} does not reach {missing}")
+        text += extra
     folder = os.path.join(CASES, run.name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
@@ -414,7 +444,6 @@ def write(run, model):
         handle.writelines(hpcd_model.expect_line(value) + "\n" for value in model.expect)
     with open(os.path.join(folder, "counters.hex"), "w") as handle:
         handle.writelines(f"{value:04x}\n" for value in model.counters)
-    text, total = describe(run, model)
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write(text)
     return total
@@ -448,7 +477,8 @@ def anchor_table(model):
 def main():
     completer = channel.Completer()
     builders = [workload, errors_low, lambda: errors_high(completer), lambda: anchors(completer), format_errors,
-                core_reset, ring_reset, both_resets, ring, lambda: passes(completer), lambda: cutoff_cases(completer)]
+                core_reset, ring_reset, both_resets, ring, lambda: passes(completer), lambda: cutoff_cases(completer),
+                lambda: hazards(completer)]
     total_size = 0
     for build in builders:
         run = build()
@@ -461,6 +491,8 @@ def main():
               f"converged {total['converged']} cutoff {total['cutoff']} backtracks {total['backtracks']}")
         if run.name == "anchors":
             print(anchor_table(model))
+        if run.report:
+            print(run.report([item.decode for item in model.frames])[0].strip("\n"))
     print(f"total {total_size // 1024} KiB")
 
 

@@ -35,19 +35,6 @@ module bdd_decoder (
     localparam [1:0] OUTCOME_FAILED = 2'd1;
     localparam [1:0] OUTCOME_FLIPS = 2'd2;
 
-    // bit n is set when n is a multiple of 3
-    function [255:0] multiple_of_3_table;
-        input integer unused;
-        integer n;
-        begin
-            for (n = 0; n < 256; n = n + 1) begin
-                multiple_of_3_table[n] = (n % 3 == 0);
-            end
-        end
-    endfunction
-
-    localparam [255:0] MULTIPLE_OF_3 = multiple_of_3_table(0);
-
     // The component number, log, log count and backtracked flag of the word
     // ride along every stage as one bundle (bits 7:0, 39:8, 42:40, 43).
     localparam BUNDLE = 44;
@@ -76,121 +63,129 @@ module bdd_decoder (
         end
     end
 
-    // D1: syndrome word
-    reg        d1_valid;
-    reg [60:0] d1_word;
-    reg [7:0]  d1_component;
+    // D1: D = S1^3 + S3 and E = S1^5 + S5
+    //
+    // The powers are formed ahead of D1, in the cycle that reads the bank,
+    // because the table lookups that follow fill every later stage.
+    wire [7:0] read_s1;
+    wire [7:0] read_cube;
+    wire [7:0] read_fifth;
+
+    assign read_s1 = read_word[7:0];
+
+    gf_power #(.EXPONENT(3)) u_cube (.a(read_s1), .power(read_cube));
+    gf_power #(.EXPONENT(5)) u_fifth (.a(read_s1), .power(read_fifth));
+
+    reg              d1_valid;
+    reg [7:0]        d1_s1;
+    reg [7:0]        d1_d;
+    reg [7:0]        d1_e;
+    reg              d1_parity;
+    reg              d1_word_zero;
+    reg [BUNDLE-1:0] d1_bundle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             d1_valid <= 1'b0;
-            d1_word <= 61'd0;
-            d1_component <= 8'd0;
+            d1_s1 <= 8'd0;
+            d1_d <= 8'd0;
+            d1_e <= 8'd0;
+            d1_parity <= 1'b0;
+            d1_word_zero <= 1'b0;
+            d1_bundle <= {BUNDLE{1'b0}};
         end else if (advance) begin
             d1_valid <= r_valid;
             if (r_valid) begin
-                d1_word <= read_word;
-                d1_component <= r_component;
+                d1_s1 <= read_s1;
+                d1_d <= read_cube ^ read_word[15:8];
+                d1_e <= read_fifth ^ read_word[23:16];
+                d1_parity <= read_word[24];
+                d1_word_zero <= (read_word[24:0] == 25'd0);
+                d1_bundle <= {read_word[60:25], r_component};
             end
         end
     end
 
-    // stage 1: D = S1^3 + S3 and E = S1^5 + S5
-    wire [7:0]        s1;
-    wire [7:0]        s3;
-    wire [7:0]        s5;
-    wire [7:0]        s1_square;
-    wire [7:0]        s1_fourth;
-    wire [7:0]        s1_cube;
-    wire [7:0]        s1_fifth;
-    wire [7:0]        log_s1;
-    wire [BUNDLE-1:0] d1_bundle;
+    // stage 1: logarithms
+    wire [7:0] log_s1;
+    wire [7:0] log_d;
+    wire [7:0] log_e;
+    wire [7:0] log_root;
+    wire       cube;
 
-    assign s1 = d1_word[7:0];
-    assign s3 = d1_word[15:8];
-    assign s5 = d1_word[23:16];
-    assign d1_bundle = {d1_word[60:25], d1_component};
-
-    gf_square u_s1_square (.a(s1), .square(s1_square));
-    gf_square u_s1_fourth (.a(s1_square), .square(s1_fourth));
-    gf_mul u_s1_cube (.a(s1_square), .b(s1), .product(s1_cube));
-    gf_mul u_s1_fifth (.a(s1_fourth), .b(s1), .product(s1_fifth));
-    gf_log u_log_s1 (.value(s1), .logarithm(log_s1));
+    gf_log u_log_s1 (.value(d1_s1), .logarithm(log_s1));
+    gf_log u_log_d (.value(d1_d), .logarithm(log_d));
+    gf_log u_log_e (.value(d1_e), .logarithm(log_e));
+    gf_cube_root u_cube_root (.value(d1_d), .cube(cube), .root_log(log_root));
 
     reg              d2_valid;
-    reg [7:0]        d2_d;
-    reg [7:0]        d2_e;
     reg [7:0]        d2_log_s1;
+    reg [7:0]        d2_log_d;
+    reg [7:0]        d2_log_e;
+    reg [7:0]        d2_log_root;
+    reg              d2_cube;
     reg              d2_s1_zero;
-    reg              d2_word_zero;
+    reg              d2_d_zero;
+    reg              d2_e_zero;
     reg              d2_parity;
+    reg              d2_word_zero;
     reg [BUNDLE-1:0] d2_bundle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             d2_valid <= 1'b0;
-            d2_d <= 8'd0;
-            d2_e <= 8'd0;
             d2_log_s1 <= 8'd0;
+            d2_log_d <= 8'd0;
+            d2_log_e <= 8'd0;
+            d2_log_root <= 8'd0;
+            d2_cube <= 1'b0;
             d2_s1_zero <= 1'b0;
-            d2_word_zero <= 1'b0;
+            d2_d_zero <= 1'b0;
+            d2_e_zero <= 1'b0;
             d2_parity <= 1'b0;
+            d2_word_zero <= 1'b0;
             d2_bundle <= {BUNDLE{1'b0}};
         end else if (advance) begin
             d2_valid <= d1_valid;
             if (d1_valid) begin
-                d2_d <= s1_cube ^ s3;
-                d2_e <= s1_fifth ^ s5;
                 d2_log_s1 <= log_s1;
-                d2_s1_zero <= (s1 == 8'd0);
-                d2_word_zero <= (d1_word[24:0] == 25'd0);
-                d2_parity <= d1_word[24];
+                d2_log_d <= log_d;
+                d2_log_e <= log_e;
+                d2_log_root <= log_root;
+                d2_cube <= cube;
+                d2_s1_zero <= (d1_s1 == 8'd0);
+                d2_d_zero <= (d1_d == 8'd0);
+                d2_e_zero <= (d1_e == 8'd0);
+                d2_parity <= d1_parity;
+                d2_word_zero <= d1_word_zero;
                 d2_bundle <= d1_bundle;
             end
         end
     end
 
-    // stage 2: logarithms of D and E, exponent sums kept in carry-save form
+    // stage 2: exponent sums
     //
     // With x = y + S1 the locator becomes y^3 + (E/D) y + D. For E not zero,
     // y = lambda z with lambda = D^2/E gives z^3 + v z + v, v = E^3/D^5. For
-    // E zero, y^3 = D and lambda = D^(1/3) = alpha^(57 log D) when log D is a
-    // multiple of 3. A root is x = lambda (mu + z) with mu = S1/lambda.
-    wire [7:0]   log_d;
-    wire [7:0]   log_e;
-    wire         d_zero;
-    wire         e_zero;
-    wire [255:0] log_d_selected;
-    wire         cube;
+    // E zero, y^3 = D and lambda is a cube root of D. A root is then
+    // x = lambda (mu + z) with mu = S1/lambda.
     wire [7:0] v_partial_sum;
     wire [7:0] v_partial_carry;
     wire [7:0] v_sum;
     wire [7:0] v_carry;
-    reg  [7:0] lambda_a;
-    reg  [7:0] lambda_b;
-    reg  [7:0] lambda_c;
-    wire [7:0] lambda_sum;
-    wire [7:0] lambda_carry;
-    wire [7:0] mu_partial_sum;
-    wire [7:0] mu_partial_carry;
+    wire [7:0] lambda_a;
+    wire [7:0] lambda_b;
     wire [7:0] mu_sum;
     wire [7:0] mu_carry;
-
-    gf_log u_log_d (.value(d2_d), .logarithm(log_d));
-    gf_log u_log_e (.value(d2_e), .logarithm(log_e));
-
-    assign d_zero = (d2_d == 8'd0);
-    assign e_zero = (d2_e == 8'd0);
-
-    // D is a cube when log D is a multiple of 3
-    assign log_d_selected = 256'd1 << log_d;
-    assign cube = |(log_d_selected & MULTIPLE_OF_3);
+    wire [7:0] log_v;
+    wire [7:0] log_mu;
+    wire [7:0] log_lambda;
 
     // log v = 3 log E - 5 log D, where a rotation doubles and a complement negates
     mod255_csa u_v_first (
-        .a     (log_e),
-        .b     ({log_e[6:0], log_e[7]}),
-        .c     (~log_d),
+        .a     (d2_log_e),
+        .b     ({d2_log_e[6:0], d2_log_e[7]}),
+        .c     (~d2_log_d),
         .sum   (v_partial_sum),
         .carry (v_partial_carry)
     );
@@ -198,135 +193,94 @@ module bdd_decoder (
     mod255_csa u_v_second (
         .a     (v_partial_sum),
         .b     (v_partial_carry),
-        .c     (~{log_d[5:0], log_d[7:6]}),
+        .c     (~{d2_log_d[5:0], d2_log_d[7:6]}),
         .sum   (v_sum),
         .carry (v_carry)
     );
 
-    // log lambda, and log S1 alone when D is zero
-    always @(*) begin
-        if (d_zero) begin
-            lambda_a = d2_log_s1;
-            lambda_b = 8'd0;
-            lambda_c = 8'd0;
-        end else if (e_zero) begin
-            lambda_a = {log_d[1:0], log_d[7:2]};
-            lambda_b = ~{log_d[4:0], log_d[7:5]};
-            lambda_c = log_d;
-        end else begin
-            lambda_a = {log_d[6:0], log_d[7]};
-            lambda_b = ~log_e;
-            lambda_c = 8'd0;
-        end
-    end
+    mod255_add u_log_v (.a(v_sum), .b(v_carry), .sum(log_v));
 
-    mod255_csa u_lambda (
-        .a     (lambda_a),
-        .b     (lambda_b),
-        .c     (lambda_c),
-        .sum   (lambda_sum),
-        .carry (lambda_carry)
-    );
+    // log lambda = 2 log D - log E, or the cube root, or log S1 alone when D is zero
+    assign lambda_a = d2_d_zero ? d2_log_s1 : (d2_e_zero ? d2_log_root : {d2_log_d[6:0], d2_log_d[7]});
+    assign lambda_b = (d2_d_zero | d2_e_zero) ? 8'd0 : ~d2_log_e;
+
+    mod255_add u_log_lambda (.a(lambda_a), .b(lambda_b), .sum(log_lambda));
 
     // log mu = log S1 - log lambda
-    mod255_csa u_mu_first (
+    mod255_csa u_mu_sum (
         .a     (d2_log_s1),
         .b     (~lambda_a),
         .c     (~lambda_b),
-        .sum   (mu_partial_sum),
-        .carry (mu_partial_carry)
-    );
-
-    mod255_csa u_mu_second (
-        .a     (mu_partial_sum),
-        .b     (mu_partial_carry),
-        .c     (~lambda_c),
         .sum   (mu_sum),
         .carry (mu_carry)
     );
 
+    mod255_add u_log_mu (.a(mu_sum), .b(mu_carry), .sum(log_mu));
+
     reg              d3_valid;
-    reg [7:0]        d3_v_sum;
-    reg [7:0]        d3_v_carry;
-    reg [7:0]        d3_lambda_sum;
-    reg [7:0]        d3_lambda_carry;
-    reg [7:0]        d3_mu_sum;
-    reg [7:0]        d3_mu_carry;
+    reg [7:0]        d3_root_index;
+    reg [7:0]        d3_log_mu;
+    reg [7:0]        d3_log_lambda;
+    reg              d3_mu_zero;
+    reg              d3_s1_zero;
     reg              d3_d_zero;
     reg              d3_e_zero;
     reg              d3_cube;
-    reg              d3_s1_zero;
-    reg              d3_word_zero;
     reg              d3_parity;
+    reg              d3_word_zero;
     reg [BUNDLE-1:0] d3_bundle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             d3_valid <= 1'b0;
-            d3_v_sum <= 8'd0;
-            d3_v_carry <= 8'd0;
-            d3_lambda_sum <= 8'd0;
-            d3_lambda_carry <= 8'd0;
-            d3_mu_sum <= 8'd0;
-            d3_mu_carry <= 8'd0;
+            d3_root_index <= 8'd0;
+            d3_log_mu <= 8'd0;
+            d3_log_lambda <= 8'd0;
+            d3_mu_zero <= 1'b0;
+            d3_s1_zero <= 1'b0;
             d3_d_zero <= 1'b0;
             d3_e_zero <= 1'b0;
             d3_cube <= 1'b0;
-            d3_s1_zero <= 1'b0;
-            d3_word_zero <= 1'b0;
             d3_parity <= 1'b0;
+            d3_word_zero <= 1'b0;
             d3_bundle <= {BUNDLE{1'b0}};
         end else if (advance) begin
             d3_valid <= d2_valid;
             if (d2_valid) begin
-                d3_v_sum <= v_sum;
-                d3_v_carry <= v_carry;
-                d3_lambda_sum <= lambda_sum;
-                d3_lambda_carry <= lambda_carry;
-                d3_mu_sum <= mu_sum;
-                d3_mu_carry <= mu_carry;
-                d3_d_zero <= d_zero;
-                d3_e_zero <= e_zero;
-                d3_cube <= cube;
+                // entry 255 of the root table holds the cube roots of unity, used when D or E is zero
+                d3_root_index <= log_v | {8{d2_d_zero | d2_e_zero}};
+                d3_log_mu <= log_mu;
+                d3_log_lambda <= log_lambda;
+                d3_mu_zero <= d2_s1_zero | d2_d_zero;
                 d3_s1_zero <= d2_s1_zero;
-                d3_word_zero <= d2_word_zero;
+                d3_d_zero <= d2_d_zero;
+                d3_e_zero <= d2_e_zero;
+                d3_cube <= d2_cube;
                 d3_parity <= d2_parity;
+                d3_word_zero <= d2_word_zero;
                 d3_bundle <= d2_bundle;
             end
         end
     end
 
     // stage 3: roots z by table, w = mu + z
-    wire [7:0] log_v;
-    wire [7:0] root_index;
     wire [7:0] z0;
     wire [7:0] z1;
     wire       three_roots;
-    wire [7:0] log_mu;
     wire [7:0] mu_power;
     wire [7:0] mu;
-    wire [7:0] log_lambda;
     wire       split_fail;
 
-    mod255_add u_log_v (.a(d3_v_sum), .b(d3_v_carry), .sum(log_v));
-
-    // entry 255 of the table holds the cube roots of unity, used when D or E is zero
-    assign root_index = log_v | {8{d3_d_zero | d3_e_zero}};
-
     gf_cubic_roots u_roots (
-        .index       (root_index),
+        .index       (d3_root_index),
         .root_0      (z0),
         .root_1      (z1),
         .three_roots (three_roots)
     );
 
-    mod255_add u_log_mu (.a(d3_mu_sum), .b(d3_mu_carry), .sum(log_mu));
+    gf_antilog u_mu_power (.exponent(d3_log_mu), .value(mu_power));
 
-    gf_antilog u_mu (.exponent(log_mu), .value(mu_power));
-
-    assign mu = mu_power & {8{~(d3_s1_zero | d3_d_zero)}};
-
-    mod255_add u_log_lambda (.a(d3_lambda_sum), .b(d3_lambda_carry), .sum(log_lambda));
+    assign mu = mu_power & {8{~d3_mu_zero}};
 
     // with D zero only S1 itself can be located, and that needs E zero
     assign split_fail = d3_d_zero ? ~d3_e_zero : (d3_e_zero ? ~d3_cube : ~three_roots);
@@ -362,7 +316,7 @@ module bdd_decoder (
                 d4_w0 <= z0 ^ mu;
                 d4_w1 <= z1 ^ mu;
                 d4_w2 <= z0 ^ z1 ^ mu;
-                d4_log_lambda <= log_lambda;
+                d4_log_lambda <= d3_log_lambda;
                 d4_d_zero <= d3_d_zero;
                 d4_s1_zero <= d3_s1_zero;
                 d4_split_fail <= split_fail;
@@ -373,23 +327,20 @@ module bdd_decoder (
         end
     end
 
-    // stage 4: positions, parity and outcome
-    wire [7:0]  log_w0;
-    wire [7:0]  log_w1;
-    wire [7:0]  log_w2;
-    wire [7:0]  p0;
-    wire [7:0]  p1;
-    wire [7:0]  p2;
-    wire [7:0]  minus_lambda;
-    wire [2:0]  root;
-    wire [2:0]  on_diagonal;
-    wire [1:0]  located;
-    wire        last_component;
-    wire        mismatch;
-    wire        fail;
-    wire        flips;
-    wire [2:0]  take;
-    wire [1:0]  next_outcome;
+    // stage 4: positions and outcome
+    wire [7:0] log_w0;
+    wire [7:0] log_w1;
+    wire [7:0] log_w2;
+    wire [7:0] p0;
+    wire [7:0] p1;
+    wire [7:0] p2;
+    wire [7:0] minus_lambda;
+    wire [2:0] root;
+    wire [2:0] on_diagonal;
+    wire [1:0] located;
+    wire       last_component;
+    wire       mismatch;
+    wire       fail;
 
     gf_log u_log_w0 (.value(d4_w0), .logarithm(log_w0));
     gf_log u_log_w1 (.value(d4_w1), .logarithm(log_w1));
@@ -399,7 +350,7 @@ module bdd_decoder (
     mod255_add u_p1 (.a(log_w1), .b(d4_log_lambda), .sum(p1));
     mod255_add u_p2 (.a(log_w2), .b(d4_log_lambda), .sum(p2));
 
-    // position 0 is compared before the sum, off the adder path
+    // position 0 is recognized before the sum, off the adder path
     assign minus_lambda = (d4_log_lambda == 8'd0) ? 8'd0 : ~d4_log_lambda;
     assign on_diagonal[0] = (log_w0 == minus_lambda);
     assign on_diagonal[1] = (log_w1 == minus_lambda);
@@ -414,24 +365,18 @@ module bdd_decoder (
     assign last_component = (d4_bundle[7:0] == 8'd255);
     assign mismatch = located[0] ^ d4_parity;
 
-    // position 255 is the diagonal of component 255
+    // position 255 cannot be added to three roots, and it is the diagonal of component 255
     assign fail = d4_split_fail
-                | (~last_component & |(root & on_diagonal))
-                | (mismatch & (last_component | (located == 2'd3)));
-
-    assign flips = ~d4_word_zero & ~fail;
-    assign next_outcome = d4_word_zero ? OUTCOME_EMPTY : (fail ? OUTCOME_FAILED : OUTCOME_FLIPS);
-
-    // position 255 goes into the first slot without a root
-    assign take[0] = flips & (root[0] | mismatch);
-    assign take[1] = flips & (root[1] | (mismatch & root[0]));
-    assign take[2] = flips & (root[2] | (mismatch & root[0] & root[1]));
+                | (mismatch & (last_component | (located == 2'd3)))
+                | (~last_component & |(root & on_diagonal));
 
     reg              d5_valid;
     reg [7:0]        d5_position_0;
     reg [7:0]        d5_position_1;
     reg [7:0]        d5_position_2;
-    reg [2:0]        d5_take;
+    reg [2:0]        d5_root;
+    reg              d5_flips;
+    reg              d5_extend;
     reg [1:0]        d5_outcome;
     reg [BUNDLE-1:0] d5_bundle;
 
@@ -441,7 +386,9 @@ module bdd_decoder (
             d5_position_0 <= 8'd0;
             d5_position_1 <= 8'd0;
             d5_position_2 <= 8'd0;
-            d5_take <= 3'd0;
+            d5_root <= 3'd0;
+            d5_flips <= 1'b0;
+            d5_extend <= 1'b0;
             d5_outcome <= OUTCOME_EMPTY;
             d5_bundle <= {BUNDLE{1'b0}};
         end else if (advance) begin
@@ -450,8 +397,10 @@ module bdd_decoder (
                 d5_position_0 <= p0 | {8{~root[0]}};
                 d5_position_1 <= p1 | {8{~root[1]}};
                 d5_position_2 <= p2 | {8{~root[2]}};
-                d5_take <= take;
-                d5_outcome <= next_outcome;
+                d5_root <= root;
+                d5_flips <= ~d4_word_zero & ~fail;
+                d5_extend <= mismatch;
+                d5_outcome <= d4_word_zero ? OUTCOME_EMPTY : (fail ? OUTCOME_FAILED : OUTCOME_FLIPS);
                 d5_bundle <= d4_bundle;
             end
         end
@@ -466,7 +415,8 @@ module bdd_decoder (
     wire [7:0]  d5_component;
     wire [31:0] d5_log;
     wire [2:0]  d5_log_count;
-    wire        d5_flips;
+    wire        flips;
+    wire [2:0]  d5_take;
 
     assign slot_position[0] = d5_position_0;
     assign slot_position[1] = d5_position_1;
@@ -474,7 +424,12 @@ module bdd_decoder (
     assign d5_component = d5_bundle[7:0];
     assign d5_log = d5_bundle[39:8];
     assign d5_log_count = d5_bundle[42:40];
-    assign d5_flips = d5_valid & (d5_outcome == OUTCOME_FLIPS);
+    assign flips = d5_valid & d5_flips;
+
+    // position 255 goes into the first slot without a root
+    assign d5_take[0] = flips & (d5_root[0] | d5_extend);
+    assign d5_take[1] = flips & (d5_root[1] | (d5_extend & d5_root[0]));
+    assign d5_take[2] = flips & (d5_root[2] | (d5_extend & d5_root[0] & d5_root[1]));
 
     genvar g;
     generate
@@ -493,8 +448,9 @@ module bdd_decoder (
         end
     endgenerate
 
-    // Slots sort by position with taken slots first. Slots without a flip all
-    // hold 255, so equal keys are ordered by slot number.
+    // Slots sort by position, and equal positions by slot number. Slots
+    // without a root hold 255, and the extended position is put in the first
+    // of them, so the flips always take the first ranks.
     reg [2:0]  precedes [0:2];
     reg [1:0]  rank [0:2];
     reg [2:0]  select [0:2];
@@ -507,14 +463,14 @@ module bdd_decoder (
             rank[i] = 2'd0;
             for (j = 0; j < 3; j = j + 1) begin
                 precedes[i][j] = (j != i)
-                             & (({~d5_take[j], slot_position[j]} < {~d5_take[i], slot_position[i]})
-                             | (({~d5_take[j], slot_position[j]} == {~d5_take[i], slot_position[i]}) & (j < i)));
+                               & ((slot_position[j] < slot_position[i])
+                               | ((slot_position[j] == slot_position[i]) & (j < i)));
                 rank[i] = rank[i] + {1'b0, precedes[i][j]};
             end
         end
         for (i = 0; i < 3; i = i + 1) begin
             for (j = 0; j < 3; j = j + 1) begin
-                select[i][j] = (rank[j] == i[1:0]) & d5_take[j] & d5_flips;
+                select[i][j] = (rank[j] == i[1:0]) & d5_take[j];
             end
         end
         taken = {1'b0, d5_take[0]} + {1'b0, d5_take[1]} + {1'b0, d5_take[2]};
@@ -640,7 +596,7 @@ module bdd_decoder (
             valid <= d5_valid;
             component <= d5_valid ? d5_component : 8'd0;
             outcome <= d5_valid ? d5_outcome : OUTCOME_EMPTY;
-            count <= d5_flips ? taken : 2'd0;
+            count <= taken;
             position_0 <= out_position[0];
             row_0 <= out_row[0];
             lane_0 <= out_lane[0];
@@ -656,10 +612,10 @@ module bdd_decoder (
             lane_2 <= out_lane[2];
             crossing_2 <= out_crossing[2];
             cross_delta_2 <= out_cross_delta[2];
-            log_next <= (d5_flips & ~overflow) ? net_log : 32'd0;
-            log_next_count <= (d5_flips & ~overflow) ? net_total[2:0] : 3'd0;
-            log_overflow <= d5_flips & overflow;
-            backtracked <= d5_flips & d5_bundle[43];
+            log_next <= (flips & ~overflow) ? net_log : 32'd0;
+            log_next_count <= (flips & ~overflow) ? net_total[2:0] : 3'd0;
+            log_overflow <= flips & overflow;
+            backtracked <= flips & d5_bundle[43];
         end
     end
 

@@ -3,6 +3,7 @@ module decode_engine #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
     input  wire                     ld_sof,
     input  wire [3:0]               cfg_max_passes,
 
@@ -57,8 +58,21 @@ module decode_engine #(
             cycle <= cycle + 11'd1;
     end
 
+    // The array uses the banks in cycles 1 to 288 and nothing uses them in
+    // cycle 0, so the port select can come from a flop.
+    reg window;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            window <= 1'b0;
+        else if (ld_sof)
+            window <= 1'b1;
+        else if (cycle == 11'd288)
+            window <= 1'b0;
+    end
+
     assign frame_cycle = cycle;
-    assign array_window = ld_sof | (cycle <= 11'd288);
+    assign array_window = window;
     assign late = (cycle >= 11'd1004);
 
     wire begin_decode = (cycle == 11'd288);
@@ -83,17 +97,21 @@ module decode_engine #(
     reg [GROUP_SIZE-1:0]  issue_bits;
     reg [GROUP_BITS-1:0]  data_group;
 
+    // The outcome of a slot end is decided from flops, so the slot end from
+    // the flip unit, which arrives late, only gates the result.
     wire any_pending = |pending;
-    wire slot_end = running & flip_slot_end;
     wire pass_over = (kind == KIND_DRAIN) & (drain == 3'd7) & (passes == max_passes);
     wire converged_end = (kind == KIND_SNAPSHOT) & ~any_pending;
-    wire natural_end = slot_end & (pass_over | converged_end);
-    wire slot_cut = slot_end & ~natural_end & late;
+    wire ending = pass_over | converged_end;
+    wire going = ~ending & ~late;
+    wire slot_end = running & flip_slot_end;
+    wire natural_end = slot_end & ending;
+    wire slot_cut = slot_end & ~ending & late;
     wire cut = slot_cut | (running & flip_cut);
     wire finish = natural_end | cut;
     wire pass_start = slot_end & (kind == KIND_SNAPSHOT) & any_pending;
 
-    assign advance = slot_end & ~natural_end & ~late;
+    assign advance = slot_end & going;
     assign active = running;
     assign first_cycle = first;
 
@@ -143,6 +161,24 @@ module decode_engine #(
 
     wire more_groups = |group_flags;
 
+    // The snapshot has its own clock gate to keep advance off 256 enables.
+    wire search_advance = advance & (kind != KIND_DRAIN);
+    wire remaining_clk;
+
+    clock_gate u_remaining_gate (
+        .clk         (clk),
+        .enable      (search_advance | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (remaining_clk)
+    );
+
+    always @(posedge remaining_clk) begin
+        if (!rst_n)
+            remaining <= 256'd0;
+        else
+            remaining <= search_source & ~chosen_bits;
+    end
+
     // pass and slot sequencing
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -151,7 +187,6 @@ module decode_engine #(
             kind <= KIND_SNAPSHOT;
             drain <= 3'd0;
             passes <= 4'd0;
-            remaining <= 256'd0;
             issue_group <= {GROUP_BITS{1'b0}};
             issue_bits <= {GROUP_SIZE{1'b0}};
             data_group <= {GROUP_BITS{1'b0}};
@@ -175,7 +210,6 @@ module decode_engine #(
                 passes <= passes + 4'd1;
             case (kind)
                 KIND_SNAPSHOT, KIND_GROUP: begin
-                    remaining <= search_source & ~chosen_bits;
                     issue_group <= next_group;
                     issue_bits <= next_bits;
                     if (!more_groups) begin
@@ -200,9 +234,9 @@ module decode_engine #(
         end
     end
 
-    // slots in flight, with a stale flag per component that is set when the
-    // flip unit writes the word after the read, and cleared after a cut-off
-    // so that results in flight never reach the flip unit of the next frame
+    // Slots in flight carry a stale flag per component, set when the flip
+    // unit writes the word after its read. They are cleared after a cut-off
+    // so that no result in flight reaches the flip unit in the next frame.
     reg [DECODERS-1:0]    pipe [0:DEPTH-1];
     reg [GROUP_BITS-1:0]  pipe_group [0:DEPTH-1];
     reg [DECODERS-1:0]    pipe_stale [0:DEPTH-1];
@@ -360,8 +394,8 @@ module decode_engine #(
     wire [7:0] sum_c1 = sum_b2 + sum_b3;
     wire [8:0] nonzero = sum_c0 + sum_c1;
 
-    // status, followed for two cycles after the end so that the count
-    // includes the last bank write, then held for the unload
+    // The status follows the counters for two cycles after the end, so that
+    // the count sees the last bank write, and then holds for the unload.
     reg [1:0]  settle;
     reg [63:0] status_hold;
 

@@ -25,18 +25,18 @@ module flip_unit #(
     input  wire [DECODERS-1:0]      proposal_log_overflow,
     input  wire [DECODERS-1:0]      proposal_backtracked,
 
-    output reg                      bit_enable,
-    output reg                      bit_write,
-    output reg                      bit_half,
-    output reg  [7:0]               bit_row,
-    output reg  [63:0]              bit_write_data,
+    output wire                     bit_enable,
+    output wire                     bit_write,
+    output wire                     bit_half,
+    output wire [7:0]               bit_row,
+    output wire [63:0]              bit_write_data,
     input  wire [63:0]              bit_read_data,
 
-    output reg                      anchor_enable,
-    output reg                      anchor_write,
-    output reg                      anchor_half,
-    output reg  [7:0]               anchor_row,
-    output reg  [63:0]              anchor_write_data,
+    output wire                     anchor_enable,
+    output wire                     anchor_write,
+    output wire                     anchor_half,
+    output wire [7:0]               anchor_row,
+    output wire [63:0]              anchor_write_data,
     input  wire [63:0]              anchor_read_data,
 
     output reg                      bank_read_enable,
@@ -44,10 +44,10 @@ module flip_unit #(
     input  wire [63:0]              bank_read_data,
     output reg                      bank_write_enable,
     output reg  [7:0]               bank_write_component,
-    output reg  [63:0]              bank_write_data,
+    output wire [63:0]              bank_write_data,
 
-    output reg                      touch_enable,
-    output reg  [7:0]               touch_component,
+    output wire                     touch_enable,
+    output wire [7:0]               touch_component,
     output wire                     retire,
     output wire [1:0]               flip_bits,
     output wire                     backtrack
@@ -55,30 +55,47 @@ module flip_unit #(
 
     localparam [1:0] OUTCOME_FLIPS = 2'd2;
 
-    reg                 running;
-    reg [3:0]           step;
-    reg [DECODERS-1:0]  served;
+    localparam [1:0] WRITE_OWN = 2'd0;
+    localparam [1:0] WRITE_OTHER = 2'd1;
+    localparam [1:0] WRITE_CROSSING = 2'd2;
 
-    // step less 1, 2 and 3, modulo 4, to index the words of a schedule stage
-    wire [1:0] step_less_1 = step[1:0] - 2'd1;
-    wire [1:0] step_less_2 = step[1:0] - 2'd2;
-    wire [1:0] step_less_3 = step[1:0] - 2'd3;
-
-    // proposals are taken in decoder order, which is component order
-    wire [DECODERS-1:0] waiting = proposal_valid & ~served;
-    reg  [DECODERS-1:0] pick;
-    reg  [DECODERS-1:0] seen;
-
-    always @(*) begin : pick_first
+    function automatic [DECODERS-1:0] lowest;
+        input [DECODERS-1:0] bits;
         integer d;
+        reg [DECODERS-1:0] below;
+        begin
+            below = {DECODERS{1'b0}};
+            for (d = 1; d < DECODERS; d = d + 1)
+                below[d] = below[d-1] | bits[d-1];
+            lowest = bits & ~below;
+        end
+    endfunction
 
-        seen = {DECODERS{1'b0}};
-        for (d = 1; d < DECODERS; d = d + 1)
-            seen[d] = seen[d-1] | waiting[d-1];
-        pick = waiting & ~seen;
-    end
+    function automatic [63:0] lane_bit;
+        input [5:0] position;
+        begin
+            lane_bit = 64'd1 << position;
+        end
+    endfunction
 
-    wire more = |(waiting & ~pick);
+    function automatic same_word;
+        input [7:0] row_a;
+        input [6:0] lane_a;
+        input [7:0] row_b;
+        input [6:0] lane_b;
+        begin
+            same_word = (row_a == row_b) && (lane_a[6] == lane_b[6]);
+        end
+    endfunction
+
+    // Proposals run in decoder order, which is component order. The step is
+    // one-hot so that every step's controls come straight from a flop.
+    reg                 running;
+    reg [14:0]          stage;
+    reg [DECODERS-1:0]  current;
+    reg [DECODERS-1:0]  rest;
+
+    wire more = |rest;
 
     // fields of the current proposal
     reg [7:0]   component;
@@ -113,7 +130,7 @@ module flip_unit #(
             cross_delta[k] = 25'd0;
         end
         for (d = 0; d < DECODERS; d = d + 1) begin
-            if (pick[d]) begin
+            if (current[d]) begin
                 component = component | proposal_component[8*d +: 8];
                 outcome = outcome | proposal_outcome[2*d +: 2];
                 count = count | proposal_count[2*d +: 2];
@@ -135,20 +152,22 @@ module flip_unit #(
     wire [2:0] present = {count == 2'd3, count >= 2'd2, count != 2'd0};
     wire       dropped = stale | (outcome != OUTCOME_FLIPS);
 
-    function automatic [63:0] lane_bit;
-        input [5:0] position;
-        begin
-            lane_bit = 64'd1 << position;
-        end
-    endfunction
+    // proposed bits that share a plane word, found in step 0
+    reg [2:0] shared;
 
-    function automatic same_word;
-        input [7:0] row_a;
-        input [6:0] lane_a;
-        input [7:0] row_b;
-        input [6:0] lane_b;
+    function automatic pair_shared;
+        input [2:0]   shared_bits;
+        input integer a;
+        input integer b;
         begin
-            same_word = (row_a == row_b) && (lane_a[6] == lane_b[6]);
+            if (a == b)
+                pair_shared = 1'b1;
+            else if (a + b == 1)
+                pair_shared = shared_bits[0];
+            else if (a + b == 2)
+                pair_shared = shared_bits[1];
+            else
+                pair_shared = shared_bits[2];
         end
     endfunction
 
@@ -156,6 +175,7 @@ module flip_unit #(
     reg [63:0] bit_word [0:3];
     reg [63:0] anchor_word [0:3];
     reg [63:0] conflict_word;
+    reg [1:0]  anchored;
     reg [1:0]  zero;
 
     reg [63:0] flip_mask [0:2];
@@ -170,7 +190,7 @@ module flip_unit #(
             flip_mask[k] = 64'd0;
             set_mask[k] = 64'd0;
             for (m = 0; m < 3; m = m + 1) begin
-                if (present[m] && same_word(row[k], lane[k], row[m], lane[m])) begin
+                if (present[m] && pair_shared(shared, k, m)) begin
                     flip_mask[k] = flip_mask[k] | lane_bit(lane[m][5:0]);
                     if ((m == 2) ? crossing_zero : zero[m])
                         set_mask[k] = set_mask[k] | lane_bit(lane[m][5:0]);
@@ -179,15 +199,13 @@ module flip_unit #(
         end
     end
 
-    // anchor check, with the third anchor word taken straight from the read port
-    wire anchored_0 = present[0] & anchor_word[0][lane[0][5:0]];
-    wire anchored_1 = present[1] & anchor_word[1][lane[1][5:0]];
-    wire anchored_2 = present[2] & anchor_read_data[lane[2][5:0]];
-    wire none_anchored = ~anchored_0 & ~anchored_1 & ~anchored_2;
-    wire several_anchored = (anchored_0 & anchored_1) | (anchored_0 & anchored_2) | (anchored_1 & anchored_2);
-    wire one_anchored = ~none_anchored & ~several_anchored;
-    wire veto_now = several_anchored | (none_anchored & overflow);
-    wire commit_now = none_anchored & ~overflow;
+    // Anchor check. The third anchor word comes straight from the read port,
+    // so the decision is written as a choice on that bit, which arrives last.
+    wire anchored_late = present[2] & anchor_read_data[lane[2][5:0]];
+    wire veto_now = anchored_late ? (anchored[0] | anchored[1]) : ((anchored[0] & anchored[1]) | (~anchored[0] & ~anchored[1] & overflow));
+    wire commit_now = ~anchored_late & ~anchored[0] & ~anchored[1] & ~overflow;
+    wire one_anchored = anchored_late ? (~anchored[0] & ~anchored[1]) : (anchored[0] ^ anchored[1]);
+    wire [1:0] anchored_index = anchored[0] ? 2'd0 : (anchored[1] ? 2'd1 : 2'd2);
 
     reg       commit_mode;
     reg       backtrack_mode;
@@ -205,17 +223,39 @@ module flip_unit #(
     reg [7:0]  entry_row [0:3];
     reg [6:0]  entry_lane [0:3];
     reg [7:0]  entry_crossing [0:3];
+    reg [7:0]  next_position;
 
-    // The locator places one log entry a cycle in steps 5 to 8. In steps 11
-    // to 14 it is given the position that the entry has in its crossing
-    // component, so that its own delta is the crossing delta.
-    wire       locate_crossing = (step >= 4'd11);
-    wire [1:0] located_index = locate_crossing ? step_less_3 : step_less_1;
-    wire [2:0] located_count = (step == 4'd5) ? bank_read_data[59:57] : other_count;
+    function automatic [7:0] crossing_position;
+        input [7:0] other_component;
+        input [7:0] position;
+        begin
+            if (other_component == 8'd255)
+                crossing_position = 8'd255;
+            else if (position == 8'd255)
+                crossing_position = other_component;
+            else
+                crossing_position = ~position;
+        end
+    endfunction
+
+    // The locator places log entry j in step 5 + j. In steps 10 to 13 it is
+    // given the position that entry j - 10 has in its crossing component, so
+    // that its own delta is the crossing delta for the update a cycle later.
+    reg [1:0] located_index;
+
+    always @(*) begin
+        located_index = 2'd0;
+        if (stage[6])
+            located_index = 2'd1;
+        if (stage[7])
+            located_index = 2'd2;
+        if (stage[8])
+            located_index = 2'd3;
+    end
+
+    wire [7:0] located_position = stage[5] ? bank_read_data[32:25] : next_position;
+    wire [2:0] located_count = stage[5] ? bank_read_data[59:57] : other_count;
     wire       located_present = (located_count > {1'b0, located_index});
-    wire [7:0] entry_position = (step == 4'd5) ? bank_read_data[32:25] : other_log[8*located_index +: 8];
-    wire [7:0] crossing_position = (other == 8'd255) ? 8'd255 : ((entry_position == 8'd255) ? other : ~entry_position);
-    wire [7:0] located_position = locate_crossing ? crossing_position : entry_position;
     wire [7:0]  locator_row;
     wire [6:0]  locator_lane;
     wire [7:0]  locator_crossing;
@@ -259,56 +299,273 @@ module flip_unit #(
     end
 
     // end of the current proposal
-    wire last = running & (((step == 4'd0) & dropped)
-                         | ((step == 4'd3) & veto_now)
-                         | ((step == 4'd5) & backtrack_mode & other_backtracked)
-                         | ((step == 4'd10) & commit_mode)
-                         | ((step == 4'd14) & backtrack_mode));
+    wire last_early = (stage[0] & dropped)
+                    | (stage[5] & backtrack_mode & other_backtracked)
+                    | (stage[10] & commit_mode)
+                    | (stage[14] & backtrack_mode);
+    wire last = last_early | (stage[3] & veto_now);
+    wire continuing = running & ~last;
 
-    assign slot_end = active & (~running | (last & ~more));
+    assign slot_end = active & (~running | (~more & last_early) | (~more & stage[3] & veto_now));
     assign cut = active & last & more & late;
     assign retire = last;
-    assign flip_bits = (running && step == 4'd3 && commit_now) ? count : 2'd0;
-    assign backtrack = running & (step == 4'd5) & backtrack_mode & ~other_backtracked;
+    assign flip_bits = (stage[3] && commit_now) ? count : 2'd0;
+    assign backtrack = stage[5] & backtrack_mode & ~other_backtracked;
 
     always @(posedge clk) begin
         if (!rst_n || !active) begin
             running <= 1'b0;
-            step <= 4'd0;
-            served <= {DECODERS{1'b0}};
+            stage <= 15'd0;
+            current <= {DECODERS{1'b0}};
+            rest <= {DECODERS{1'b0}};
         end else if (advance) begin
             running <= |next_proposal_valid;
-            step <= 4'd0;
-            served <= {DECODERS{1'b0}};
+            stage <= {14'd0, |next_proposal_valid};
+            current <= lowest(next_proposal_valid);
+            rest <= next_proposal_valid & ~lowest(next_proposal_valid);
         end else if (last) begin
             running <= more & ~late;
-            step <= 4'd0;
-            served <= served | pick;
-        end else if (running) begin
-            step <= step + 4'd1;
+            stage <= {14'd0, more & ~late};
+            current <= lowest(rest);
+            rest <= rest & ~lowest(rest);
+        end else begin
+            stage <= {stage[13:0], 1'b0};
         end
     end
 
-    // crossing read-modify-write, the new word formed from the read port
-    reg  [24:0] rmw_delta;
+    // accesses of the next step, registered so that the macro and regfile
+    // pins are driven from registers; only the first read of a proposal
+    // comes from the decoder outputs
+    reg        bit_access;
+    reg        bit_store;
+    reg        bit_side;
+    reg [7:0]  bit_line;
+    reg [1:0]  bit_source;
+    reg        anchor_access;
+    reg        anchor_store;
+    reg        anchor_side;
+    reg [7:0]  anchor_line;
+    reg [2:0]  anchor_source;
+    reg        read_next;
+    reg [7:0]  read_component_next;
+    reg        crossing_read_next;
+    reg        write_next;
+    reg [7:0]  write_component_next;
+    reg [1:0]  write_kind_next;
+    reg [24:0] delta_next;
 
-    always @(*) begin
-        rmw_delta = 25'd0;
-        if (commit_mode && step >= 4'd5 && step <= 4'd7)
-            rmw_delta = cross_delta[step_less_1];
-        else if (backtrack_mode && step >= 4'd11)
-            rmw_delta = locator_own_delta;
+    reg        bit_access_q;
+    reg        bit_store_q;
+    reg        bit_side_q;
+    reg [7:0]  bit_line_q;
+    reg [1:0]  bit_source_q;
+    reg        anchor_access_q;
+    reg        anchor_store_q;
+    reg        anchor_side_q;
+    reg [7:0]  anchor_line_q;
+    reg [2:0]  anchor_source_q;
+    reg        crossing_read;
+    reg [1:0]  write_kind;
+    reg [24:0] rmw_delta;
+
+    always @(*) begin : next_access
+        integer k;
+
+        bit_access = 1'b0;
+        bit_store = 1'b0;
+        bit_side = 1'b0;
+        bit_line = 8'd0;
+        bit_source = 2'd0;
+        anchor_access = 1'b0;
+        anchor_store = 1'b0;
+        anchor_side = 1'b0;
+        anchor_line = 8'd0;
+        anchor_source = 3'd0;
+        read_next = 1'b0;
+        read_component_next = 8'd0;
+        crossing_read_next = 1'b0;
+        write_next = 1'b0;
+        write_component_next = 8'd0;
+        write_kind_next = WRITE_CROSSING;
+        delta_next = 25'd0;
+
+        // reads of proposed bits 2 and 3
+        for (k = 1; k < 3; k = k + 1) begin
+            if (stage[k-1] && present[k]) begin
+                bit_access = 1'b1;
+                bit_line = row[k];
+                bit_side = lane[k][6];
+                anchor_access = 1'b1;
+                anchor_line = row[k];
+                anchor_side = lane[k][6];
+            end
+        end
+
+        // commit writes and crossing updates
+        if (stage[3] && commit_now) begin
+            bit_access = 1'b1;
+            bit_store = 1'b1;
+            bit_line = row[0];
+            bit_side = lane[0][6];
+            bit_source = 2'd0;
+            write_next = 1'b1;
+            write_component_next = component;
+            write_kind_next = WRITE_OWN;
+            read_next = 1'b1;
+            read_component_next = crossing[0];
+            crossing_read_next = 1'b1;
+        end
+        for (k = 1; k < 3; k = k + 1) begin
+            if (stage[k+3] && commit_mode && present[k]) begin
+                bit_access = 1'b1;
+                bit_store = 1'b1;
+                bit_line = row[k];
+                bit_side = lane[k][6];
+                bit_source = k[1:0];
+                read_next = 1'b1;
+                read_component_next = crossing[k];
+                crossing_read_next = 1'b1;
+            end
+        end
+        for (k = 0; k < 3; k = k + 1) begin
+            if (stage[k+4] && commit_mode && present[k]) begin
+                write_next = 1'b1;
+                write_component_next = crossing[k];
+                delta_next = cross_delta[k];
+            end
+            if (stage[k+7] && commit_mode && present[k]) begin
+                anchor_access = 1'b1;
+                anchor_store = 1'b1;
+                anchor_line = row[k];
+                anchor_side = lane[k][6];
+                anchor_source = k[2:0];
+            end
+        end
+
+        // backtrack reads and writes
+        if (stage[3] && one_anchored) begin
+            read_next = 1'b1;
+            read_component_next = crossing[anchored_index];
+        end
+        if ((stage[5] | stage[6] | stage[7] | stage[8]) && backtrack_mode && !(stage[5] && other_backtracked) && located_present) begin
+            bit_access = 1'b1;
+            bit_line = locator_row;
+            bit_side = locator_lane[6];
+            anchor_access = 1'b1;
+            anchor_line = locator_row;
+            anchor_side = locator_lane[6];
+        end
+        if (stage[9] && backtrack_mode) begin
+            write_next = 1'b1;
+            write_component_next = other;
+            write_kind_next = WRITE_OTHER;
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            if (stage[k+9] && backtrack_mode && entry_present[k]) begin
+                bit_access = 1'b1;
+                bit_store = 1'b1;
+                bit_line = entry_row[k];
+                bit_side = entry_lane[k][6];
+                bit_source = k[1:0];
+                anchor_access = 1'b1;
+                anchor_store = 1'b1;
+                anchor_line = entry_row[k];
+                anchor_side = entry_lane[k][6];
+                anchor_source = k[2:0];
+                read_next = 1'b1;
+                read_component_next = entry_crossing[k];
+                crossing_read_next = 1'b1;
+            end
+            if (stage[k+10] && backtrack_mode && entry_present[k]) begin
+                write_next = 1'b1;
+                write_component_next = entry_crossing[k];
+                delta_next = locator_own_delta;
+            end
+        end
+        if (stage[13] && backtrack_mode) begin
+            anchor_access = 1'b1;
+            anchor_store = 1'b1;
+            anchor_line = conflict_row;
+            anchor_side = conflict_lane[6];
+            anchor_source = 3'd4;
+        end
     end
 
+    always @(posedge clk) begin : port_registers
+        if (!rst_n || !continuing) begin
+            bit_access_q <= 1'b0;
+            bit_store_q <= 1'b0;
+            bit_side_q <= 1'b0;
+            bit_line_q <= 8'd0;
+            bit_source_q <= 2'd0;
+            anchor_access_q <= 1'b0;
+            anchor_store_q <= 1'b0;
+            anchor_side_q <= 1'b0;
+            anchor_line_q <= 8'd0;
+            anchor_source_q <= 3'd0;
+            bank_read_enable <= 1'b0;
+            bank_read_component <= 8'd0;
+            crossing_read <= 1'b0;
+            bank_write_enable <= 1'b0;
+            bank_write_component <= 8'd0;
+            write_kind <= WRITE_CROSSING;
+            rmw_delta <= 25'd0;
+        end else begin
+            bit_access_q <= bit_access;
+            bit_store_q <= bit_store;
+            bit_side_q <= bit_side;
+            bit_line_q <= bit_line;
+            bit_source_q <= bit_source;
+            anchor_access_q <= anchor_access;
+            anchor_store_q <= anchor_store;
+            anchor_side_q <= anchor_side;
+            anchor_line_q <= anchor_line;
+            anchor_source_q <= anchor_source;
+            bank_read_enable <= read_next;
+            bank_read_component <= read_component_next;
+            crossing_read <= crossing_read_next;
+            bank_write_enable <= write_next;
+            bank_write_component <= write_component_next;
+            write_kind <= write_kind_next;
+            rmw_delta <= delta_next;
+        end
+    end
+
+    // plane ports
+    wire first_read = stage[0] & present[0] & ~dropped;
+
+    assign bit_enable = first_read | bit_access_q;
+    assign bit_write = bit_store_q;
+    assign bit_half = stage[0] ? lane[0][6] : bit_side_q;
+    assign bit_row = stage[0] ? row[0] : bit_line_q;
+    assign bit_write_data = bit_word[bit_source_q];
+
+    assign anchor_enable = first_read | anchor_access_q;
+    assign anchor_write = anchor_store_q;
+    assign anchor_half = stage[0] ? lane[0][6] : anchor_side_q;
+    assign anchor_row = stage[0] ? row[0] : anchor_line_q;
+    assign anchor_write_data = anchor_source_q[2] ? conflict_word : anchor_word[anchor_source_q[1:0]];
+
+    // bank write data, the crossing update formed from the read port
     wire [63:0] crossing_word = bank_read_data ^ {39'd0, rmw_delta};
 
     assign crossing_zero = (crossing_word[24:0] == 25'd0);
+
+    assign bank_write_data =
+        (write_kind == WRITE_OWN) ? {3'd0, own_backtracked, log_count, log_next, 25'd0} :
+        (write_kind == WRITE_OTHER) ? {3'd0, 1'b1, 3'd0, 32'd0, other_syndrome} :
+        crossing_word;
+
+    assign touch_enable = bank_write_enable & (write_kind != WRITE_OWN);
+    assign touch_component = bank_write_component;
 
     // commit and backtrack registers
     always @(posedge clk) begin : schedule_registers
         integer k;
 
         if (!rst_n) begin
+            shared <= 3'd0;
+            anchored <= 2'd0;
             commit_mode <= 1'b0;
             backtrack_mode <= 1'b0;
             conflict <= 2'd0;
@@ -318,6 +575,7 @@ module flip_unit #(
             other_log <= 32'd0;
             other_count <= 3'd0;
             other_syndrome <= 25'd0;
+            next_position <= 8'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 bit_word[k] <= 64'd0;
                 anchor_word[k] <= 64'd0;
@@ -325,228 +583,82 @@ module flip_unit #(
                 entry_lane[k] <= 7'd0;
                 entry_crossing[k] <= 8'd0;
             end
-        end else if (running) begin
-            case (step)
-                4'd1, 4'd2, 4'd3: begin
-                    bit_word[step_less_1] <= bit_read_data ^ flip_mask[step_less_1];
-                    anchor_word[step_less_1] <= anchor_read_data;
-                end
-                default: begin
-                end
-            endcase
-
-            if (step == 4'd0) begin
+        end else begin
+            if (stage[0]) begin
+                shared <= {same_word(row[1], lane[1], row[2], lane[2]),
+                           same_word(row[0], lane[0], row[2], lane[2]),
+                           same_word(row[0], lane[0], row[1], lane[1])};
                 commit_mode <= 1'b0;
                 backtrack_mode <= 1'b0;
             end
 
-            if (step == 4'd3) begin
+            if (stage[1])
+                anchored[0] <= present[0] & anchor_read_data[lane[0][5:0]];
+            if (stage[2])
+                anchored[1] <= present[1] & anchor_read_data[lane[1][5:0]];
+
+            if (stage[3]) begin
                 commit_mode <= commit_now;
                 backtrack_mode <= one_anchored;
-                conflict <= anchored_0 ? 2'd0 : (anchored_1 ? 2'd1 : 2'd2);
-                other <= anchored_0 ? crossing[0] : (anchored_1 ? crossing[1] : crossing[2]);
+                conflict <= anchored_index;
+                other <= crossing[anchored_index];
             end
 
-            if (commit_mode) begin
-                if (step == 4'd5)
-                    zero[0] <= crossing_zero;
-                if (step == 4'd6)
-                    zero[1] <= crossing_zero;
-                if (step == 4'd7) begin
-                    for (k = 0; k < 3; k = k + 1)
-                        anchor_word[k] <= anchor_word[k] | set_mask[k];
+            if (stage[5] && commit_mode)
+                zero[0] <= crossing_zero;
+            if (stage[6] && commit_mode)
+                zero[1] <= crossing_zero;
+
+            // proposed bit k, then log entry k
+            for (k = 0; k < 4; k = k + 1) begin
+                if (k < 3 && stage[k+1]) begin
+                    bit_word[k] <= bit_read_data ^ flip_mask[k];
+                    anchor_word[k] <= anchor_read_data;
+                end
+                if (k < 3 && stage[7] && commit_mode)
+                    anchor_word[k] <= anchor_word[k] | set_mask[k];
+                if (stage[k+7] && backtrack_mode) begin
+                    bit_word[k] <= bit_read_data;
+                    anchor_word[k] <= anchor_read_data;
+                end
+                // finished two cycles after the read, once every entry is located
+                if (stage[k+9] && backtrack_mode) begin
+                    bit_word[k] <= bit_word[k] ^ entry_mask[k];
+                    anchor_word[k] <= anchor_word[k] & ~entry_clear[k];
                 end
             end
 
             if (backtrack_mode) begin
-                if (step == 4'd4)
+                if (stage[4])
                     conflict_word <= anchor_word[conflict];
+                if (stage[13])
+                    conflict_word <= conflict_word & ~conflict_mask;
 
-                if (step == 4'd5) begin
+                if (stage[5]) begin
                     other_log <= bank_read_data[56:25];
                     other_count <= bank_read_data[59:57];
                     other_syndrome <= bank_read_data[24:0];
                 end
 
                 // one log entry located per cycle
-                if (step >= 4'd5 && step <= 4'd8) begin
+                if (stage[5] | stage[6] | stage[7] | stage[8]) begin
                     entry_row[located_index] <= locator_row;
                     entry_lane[located_index] <= locator_lane;
                     entry_crossing[located_index] <= locator_crossing;
                     if (located_present)
-                        other_syndrome <= ((step == 4'd5) ? bank_read_data[24:0] : other_syndrome) ^ locator_own_delta;
+                        other_syndrome <= (stage[5] ? bank_read_data[24:0] : other_syndrome) ^ locator_own_delta;
                 end
 
-                if (step >= 4'd7 && step <= 4'd10) begin
-                    bit_word[step_less_3] <= bit_read_data;
-                    anchor_word[step_less_3] <= anchor_read_data;
-                end
-
-                // the masks need every entry, so each word is finished two cycles after its read returns
-                if (step >= 4'd9 && step <= 4'd12) begin
-                    bit_word[step_less_1] <= bit_word[step_less_1] ^ entry_mask[step_less_1];
-                    anchor_word[step_less_1] <= anchor_word[step_less_1] & ~entry_clear[step_less_1];
-                end
-
-                if (step == 4'd13)
-                    conflict_word <= conflict_word & ~conflict_mask;
+                if (stage[5])
+                    next_position <= bank_read_data[40:33];
+                if (stage[6])
+                    next_position <= other_log[23:16];
+                if (stage[7])
+                    next_position <= other_log[31:24];
+                for (k = 0; k < 4; k = k + 1)
+                    if (stage[k+9])
+                        next_position <= crossing_position(other, other_log[8*k +: 8]);
             end
-        end
-    end
-
-    // plane accesses
-    reg [1:0] slot_bit;
-    reg [1:0] slot_entry;
-
-    always @(*) begin
-        bit_enable = 1'b0;
-        bit_write = 1'b0;
-        bit_half = 1'b0;
-        bit_row = 8'd0;
-        bit_write_data = 64'd0;
-        anchor_enable = 1'b0;
-        anchor_write = 1'b0;
-        anchor_half = 1'b0;
-        anchor_row = 8'd0;
-        anchor_write_data = 64'd0;
-        slot_bit = 2'd0;
-        slot_entry = 2'd0;
-
-        if (running) begin
-            // proposed bits
-            if (step <= 4'd2) begin
-                slot_bit = step[1:0];
-                if (present[slot_bit] && !dropped) begin
-                    bit_enable = 1'b1;
-                    bit_row = row[slot_bit];
-                    bit_half = lane[slot_bit][6];
-                    anchor_enable = 1'b1;
-                    anchor_row = row[slot_bit];
-                    anchor_half = lane[slot_bit][6];
-                end
-            end
-
-            if (commit_mode) begin
-                if (step >= 4'd4 && step <= 4'd6) begin
-                    slot_bit = step[1:0];
-                    if (present[slot_bit]) begin
-                        bit_enable = 1'b1;
-                        bit_write = 1'b1;
-                        bit_row = row[slot_bit];
-                        bit_half = lane[slot_bit][6];
-                        bit_write_data = bit_word[slot_bit];
-                    end
-                end
-                if (step >= 4'd8 && step <= 4'd10) begin
-                    slot_bit = step[1:0];
-                    if (present[slot_bit]) begin
-                        anchor_enable = 1'b1;
-                        anchor_write = 1'b1;
-                        anchor_row = row[slot_bit];
-                        anchor_half = lane[slot_bit][6];
-                        anchor_write_data = anchor_word[slot_bit];
-                    end
-                end
-            end
-
-            if (backtrack_mode) begin
-                if (step >= 4'd6 && step <= 4'd9) begin
-                    slot_entry = step_less_2;
-                    if (entry_present[slot_entry]) begin
-                        bit_enable = 1'b1;
-                        bit_row = entry_row[slot_entry];
-                        bit_half = entry_lane[slot_entry][6];
-                        anchor_enable = 1'b1;
-                        anchor_row = entry_row[slot_entry];
-                        anchor_half = entry_lane[slot_entry][6];
-                    end
-                end
-                if (step >= 4'd10 && step <= 4'd13) begin
-                    slot_entry = step_less_2;
-                    if (entry_present[slot_entry]) begin
-                        bit_enable = 1'b1;
-                        bit_write = 1'b1;
-                        bit_row = entry_row[slot_entry];
-                        bit_half = entry_lane[slot_entry][6];
-                        bit_write_data = bit_word[slot_entry];
-                        anchor_enable = 1'b1;
-                        anchor_write = 1'b1;
-                        anchor_row = entry_row[slot_entry];
-                        anchor_half = entry_lane[slot_entry][6];
-                        anchor_write_data = anchor_word[slot_entry];
-                    end
-                end
-                if (step == 4'd14) begin
-                    anchor_enable = 1'b1;
-                    anchor_write = 1'b1;
-                    anchor_row = conflict_row;
-                    anchor_half = conflict_lane[6];
-                    anchor_write_data = conflict_word;
-                end
-            end
-        end
-    end
-
-    // bank accesses
-    reg crossing_read;
-    reg crossing_write;
-
-    always @(*) begin
-        bank_read_enable = 1'b0;
-        bank_read_component = 8'd0;
-        bank_write_enable = 1'b0;
-        bank_write_component = 8'd0;
-        bank_write_data = 64'd0;
-        touch_enable = 1'b0;
-        touch_component = 8'd0;
-        crossing_read = 1'b0;
-        crossing_write = 1'b0;
-
-        if (running && commit_mode) begin
-            if (step == 4'd4) begin
-                bank_write_enable = 1'b1;
-                bank_write_component = component;
-                bank_write_data = {3'd0, own_backtracked, log_count, log_next, 25'd0};
-            end
-            if (step >= 4'd4 && step <= 4'd6 && present[step[1:0]]) begin
-                bank_read_enable = 1'b1;
-                bank_read_component = crossing[step[1:0]];
-                crossing_read = 1'b1;
-            end
-            if (step >= 4'd5 && step <= 4'd7 && present[step_less_1]) begin
-                bank_write_enable = 1'b1;
-                bank_write_component = crossing[step_less_1];
-                bank_write_data = crossing_word;
-                crossing_write = 1'b1;
-            end
-        end
-
-        if (running && backtrack_mode) begin
-            if (step == 4'd4) begin
-                bank_read_enable = 1'b1;
-                bank_read_component = other;
-            end
-            if (step == 4'd10) begin
-                bank_write_enable = 1'b1;
-                bank_write_component = other;
-                bank_write_data = {3'd0, 1'b1, 3'd0, 32'd0, other_syndrome};
-            end
-            if (step >= 4'd10 && step <= 4'd13 && entry_present[step_less_2]) begin
-                bank_read_enable = 1'b1;
-                bank_read_component = entry_crossing[step_less_2];
-                crossing_read = 1'b1;
-            end
-            if (step >= 4'd11 && step <= 4'd14 && entry_present[step_less_3]) begin
-                bank_write_enable = 1'b1;
-                bank_write_component = entry_crossing[step_less_3];
-                bank_write_data = crossing_word;
-                crossing_write = 1'b1;
-            end
-        end
-
-        if (bank_write_enable && (crossing_write || backtrack_mode)) begin
-            touch_enable = 1'b1;
-            touch_component = bank_write_component;
         end
     end
 
@@ -562,14 +674,14 @@ module flip_unit #(
             rmw_open <= crossing_read;
             rmw_component <= bank_read_component;
 
-            if (running && commit_mode && step == 4'd4)
+            if (stage[4] && commit_mode)
                 assert (bit_enable && bit_write)
                     else $error("commit of component %0d makes no plane write by the fifth edge", component);
 
-            assert (crossing_write == rmw_open)
+            assert ((bank_write_enable && write_kind == WRITE_CROSSING) == rmw_open)
                 else $error("crossing update not written exactly one cycle after its read");
 
-            if (crossing_write)
+            if (rmw_open)
                 assert (bank_write_component == rmw_component)
                     else $error("crossing update written to component %0d, read %0d", bank_write_component, rmw_component);
         end

@@ -24,30 +24,12 @@ module gf_antilog #(
         end
     endfunction
 
-    function [255:0] column;
-        input [2047:0] entries;
-        input integer bit_index;
-        integer n;
-        begin
-            for (n = 0; n < 256; n = n + 1) begin
-                column[n] = entries[8*n + bit_index];
-            end
-        end
-    endfunction
-
-    localparam [2047:0] ANTILOG = antilog_table(MULTIPLE);
-
-    // one-hot select and column masks, as in gf_log
-    wire [255:0] selected;
-
-    assign selected = 256'd1 << exponent;
-
-    genvar b;
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : read
-            localparam [255:0] COLUMN = column(ANTILOG, b);
-            assign value[b] = |(selected & COLUMN);
-        end
-    endgenerate
+    lookup_table #(
+        .WIDTH   (8),
+        .CONTENT (antilog_table(MULTIPLE))
+    ) u_table (
+        .index (exponent),
+        .entry (value)
+    );
 
 endmodule

@@ -18,33 +18,12 @@ module gf_log (
         end
     endfunction
 
-    function [255:0] column;
-        input [2047:0] entries;
-        input integer bit_index;
-        integer n;
-        begin
-            for (n = 0; n < 256; n = n + 1) begin
-                column[n] = entries[8*n + bit_index];
-            end
-        end
-    endfunction
-
-    localparam [2047:0] LOG = log_table(0);
-
-    // The table is read as a one-hot select masked by each output column.
-    // An indexed constant would be turned into a ROM by yosys, which then
-    // merges the neighbouring pipeline registers into it and moves logic
-    // across stage boundaries.
-    wire [255:0] selected;
-
-    assign selected = 256'd1 << value;
-
-    genvar b;
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : read
-            localparam [255:0] COLUMN = column(LOG, b);
-            assign logarithm[b] = |(selected & COLUMN);
-        end
-    endgenerate
+    lookup_table #(
+        .WIDTH   (8),
+        .CONTENT (log_table(0))
+    ) u_table (
+        .index (value),
+        .entry (logarithm)
+    );
 
 endmodule

@@ -95,6 +95,7 @@ module hpcd_part #(
     ) u_engine (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .ld_sof              (frame_start),
         .cfg_max_passes      (cfg_max_passes),
         .pending             (pending),

@@ -27,3 +27,9 @@ name = "hpcd_part"
 lef = "build/hpcd_part/views/hpcd_part.lef"
 gds = "build/hpcd_part/6_final.gds"
 lib = { slow = "build/hpcd_part/views/hpcd_part_slow.lib", fast = "build/hpcd_part/views/hpcd_part_fast.lib", typical = "build/hpcd_part/views/hpcd_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en only shifts them and opens the clock gates' test pins"

@@ -21,3 +21,9 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en only shifts them and opens the clock gates' test pins"

@@ -1,0 +1,382 @@
+source flow/common.tcl
+
+set db_file $build_dir/3_place.odb
+if {[info exists ::env(DB)]} {
+    set db_file $::env(DB)
+}
+read_db $db_file
+set block [ord::get_db_block]
+set report_file [file rootname $db_file]_timing.rpt
+set results {}
+
+# each section runs on its own; one that cannot run fails
+proc section {name body} {
+    if {[catch {uplevel #0 $body} message] == 1} {
+        lappend ::results [list $name FAIL $message]
+    } else {
+        lappend ::results [list $name PASS $message]
+    }
+}
+
+proc box {object} {
+    set box [$object getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 - 1e-3 && $bx0 < $ax1 - 1e-3 && $ay0 < $by1 - 1e-3 && $by0 < $ay1 - 1e-3}]
+}
+
+proc grow {box by} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
+}
+
+proc signal_terms {} {
+    set terms {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+            lappend terms $term
+        }
+    }
+    return $terms
+}
+
+set die_points {}
+set polygon [$block getDieAreaPolygon]
+set points [$polygon getPoints]
+for {set i 0} {$i < [$points size] - 1} {incr i} {
+    set point [$points get $i]
+    lappend die_points [list [microns [$point getX]] [microns [$point getY]]]
+}
+set die_x0 [microns [[$block getDieArea] xMin]]
+set die_y0 [microns [[$block getDieArea] yMin]]
+set die_x1 [microns [[$block getDieArea] xMax]]
+set die_y1 [microns [[$block getDieArea] yMax]]
+
+# the inner corner of an L outline
+foreach point $die_points {
+    lassign $point x y
+    if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} {
+        lassign $point corner_x corner_y
+    }
+}
+set core [$block getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+
+section withdrawn_shape {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[$lib findMaster fakeram_256x128] ne "NULL"} {
+            error "library [$lib getName] holds fakeram_256x128"
+        }
+    }
+    set netlist [open $build_dir/1_synth.v]
+    set text [read $netlist]
+    close $netlist
+    if {[string match *fakeram_256x128* $text]} {
+        error "the synthesized netlist names fakeram_256x128"
+    }
+    set found [glob -nocomplain -directory $platform_dir */*256x128* */*/*256x128*]
+    if {[llength $found]} {
+        error "the platform copy holds $found"
+    }
+    format "no fakeram_256x128 in the database, the netlist or $platform_dir"
+}
+
+section routing_layers {
+    set limits [open signoff/$design.limits.toml]
+    set text [read $limits]
+    close $limits
+    if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $text -> limit]} {
+        error "signoff/$design.limits.toml gives no routing top_layer"
+    }
+    if {$max_signal_layer ne $limit} {
+        error "the flow routes signals up to $max_signal_layer, the limit is $limit"
+    }
+    set top [[[ord::get_db_tech] findLayer $limit] getRoutingLevel]
+    foreach term [signal_terms] {
+        foreach pin [$term getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+                    error "pin [$term getName] lies on [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    format "signals on M2 to %s, every pin at or below it" $limit
+}
+
+section utilization {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core_area [expr {([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $core_box 3] - [lindex $core_box 1])}]
+    set percent [expr {100 * ($cell_area + $macro_area) / $core_area}]
+    if {[info exists utilization] && abs($percent - 100 * $utilization) > 5} {
+        error [format "utilization %.1f%%, target %.0f%% within 5 points" $percent [expr {100 * $utilization}]]
+    }
+    format "cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+        $cell_area $macro_area $core_area $percent
+}
+
+section keep_outs {
+    set macros [macro_insts]
+    set zones {}
+    foreach inst $macros {
+        lappend zones [$inst getName] [grow [box $inst] [expr {$macro_halo - 0.01}]]
+    }
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            error "[$inst getName] is not placed"
+        }
+        set cell [box $inst]
+        foreach {name zone} $zones {
+            if {[overlaps $cell $zone]} {
+                error "[$inst getName] lies within the keep-out of $name"
+            }
+        }
+        incr cells
+    }
+
+    # the top's notch and channels
+    set notes ""
+    if {[info exists corner_x]} {
+        set notch [list $die_x0 $corner_y $corner_x $die_y1]
+        foreach inst [$block getInsts] {
+            if {[overlaps [box $inst] $notch]} {
+                error "[$inst getName] lies in the equalizer tile"
+            }
+        }
+        foreach term [$block getBTerms] {
+            foreach pin [$term getBPins] {
+                if {[overlaps [box $pin] $notch]} {
+                    error "pin [$term getName] lies in the equalizer tile"
+                }
+            }
+        }
+        set widest 0
+        set parts [macro_insts hpcd_part]
+        foreach a $parts {
+            lassign [box $a] ax0 ay0 ax1 ay1
+            set east {}
+            set north {}
+            foreach b $parts {
+                lassign [box $b] bx0 by0 bx1 by1
+                if {$bx0 >= $ax1 && $by0 < $ay1 && $ay0 < $by1} {
+                    lappend east [expr {$bx0 - $ax1}]
+                }
+                if {$by0 >= $ay1 && $bx0 < $ax1 && $ax0 < $bx1} {
+                    lappend north [expr {$by0 - $ay1}]
+                }
+            }
+            foreach gaps [list $east $north] {
+                if {[llength $gaps]} {
+                    set gap [tcl::mathfunc::min {*}$gaps]
+                    if {$gap > 12.0} {
+                        error [format "channel of %.3f um beside [$a getName]" $gap]
+                    }
+                    set widest [expr {max($widest, $gap)}]
+                }
+            }
+        }
+        set notes [format ", equalizer tile clear, widest channel %.3f um" $widest]
+    }
+    format "%d cells clear of %d macro keep-outs%s" $cells [llength $macros] $notes
+}
+
+section pin_sides {
+    set counts {}
+    foreach term [signal_terms] {
+        set name [$term getName]
+        set pins [$term getBPins]
+        if {![llength $pins]} {
+            error "pin $name is not placed"
+        }
+        lassign [box [lindex $pins 0]] x0 y0 x1 y1
+        if {$design eq "hpcd_part"} {
+            set side north
+            set good [expr {abs($y1 - $die_y1) < 1e-3}]
+        } elseif {[string match in_* $name]} {
+            set side inner
+            set on_south [expr {abs($y1 - $corner_y) < 1e-3 && $x1 <= $corner_x && $corner_x - $x1 < 60}]
+            set on_east [expr {abs($x0 - $corner_x) < 1e-3 && $y0 >= $corner_y && $y0 - $corner_y < 60}]
+            set good [expr {$on_south || $on_east}]
+        } elseif {[string match out_* $name]} {
+            set side west
+            set good [expr {abs($x0 - $die_x0) < 1e-3 && $y1 <= $corner_y}]
+        } elseif {[string match ring_* $name]} {
+            set side north
+            set good [expr {abs($y1 - $die_y1) < 1e-3 && $x0 >= $corner_x}]
+        } else {
+            continue
+        }
+        if {!$good} {
+            error "pin $name is off the $side edge"
+        }
+        dict incr counts $side
+    }
+    set text {}
+    dict for {side count} $counts {
+        lappend text "$count on the $side edge"
+    }
+    join $text ", "
+}
+
+# the side of a placed instance that its signal pins lie on
+proc pin_side {inst} {
+    lassign [box $inst] x0 y0 x1 y1
+    set sides {}
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        lassign [box $term] px0 py0 px1 py1
+        if {abs($px0 - $x0) < 0.05} {
+            dict incr sides west
+        } elseif {abs($px1 - $x1) < 0.05} {
+            dict incr sides east
+        } elseif {abs($py1 - $y1) < 0.05} {
+            dict incr sides north
+        } elseif {abs($py0 - $y0) < 0.05} {
+            dict incr sides south
+        } else {
+            dict incr sides inside
+        }
+    }
+    if {[dict size $sides] != 1} {
+        error "signal pins of [$inst getName] lie on several sides: $sides"
+    }
+    return [lindex [dict keys $sides] 0]
+}
+
+section macro_orientation {
+    set centre_x [expr {([lindex $core_box 0] + [lindex $core_box 2]) / 2}]
+    set checked 0
+    foreach inst [macro_insts] {
+        set side [pin_side $inst]
+        lassign [box $inst] x0 y0 x1 y1
+        if {[[$inst getMaster] getName] eq "hpcd_part"} {
+            set good [expr {$side eq "north"}]
+        } else {
+            set good [expr {($side eq "east" && $x1 <= $centre_x) || ($side eq "west" && $x0 >= $centre_x)}]
+        }
+        if {!$good} {
+            error "[$inst getName] ([$inst getOrient]) has its pins on the $side side, away from the core"
+        }
+        incr checked
+    }
+    format "%d macros with pins towards the core" $checked
+}
+
+section macro_placement {
+    if {$design eq "hpcd_part"} {
+        set pairs {}
+        foreach inst [macro_insts fakeram_256x64] {
+            if {![regexp {plane_([xy])_(lower|upper)} [$inst getName] -> pair half]} {
+                error "cannot tell the pair and half of [$inst getName]"
+            }
+            dict set pairs $pair $half [box $inst]
+        }
+        foreach pair {x y} {
+            lassign [dict get $pairs $pair lower] lx0 ly0 lx1 ly1
+            lassign [dict get $pairs $pair upper] ux0 uy0 ux1 uy1
+            if {abs($lx0 - $ux0) > 1e-3 || $uy0 < $ly1 || $uy0 - $ly1 > 2 * $macro_halo + 0.01} {
+                error "the halves of pair $pair are not stacked together"
+            }
+        }
+        set west_edge [lindex [dict get $pairs x lower] 0]
+        set east_edge [lindex [dict get $pairs y lower] 2]
+        if {$west_edge - [lindex $core_box 0] > $macro_halo + 0.5 ||
+            [lindex $core_box 2] - $east_edge > $macro_halo + 0.5} {
+            error "pair x or pair y is not against its edge"
+        }
+        foreach inst [macro_insts fakeregfile_64x64] {
+            lassign [box $inst] x0 y0 x1 y1
+            if {$y0 - [lindex $core_box 1] > $macro_halo + 0.01 || $x0 < $west_edge || $x1 > $east_edge} {
+                error "bank [$inst getName] is not on the south edge between the pairs"
+            }
+        }
+        return "pair x on the west edge, pair y on the east edge, each stacked, banks along the south edge"
+    }
+    set parts [macro_insts hpcd_part]
+    set south {}
+    foreach inst $parts {
+        lassign [box $inst] x0 y0 x1 y1
+        if {$y1 <= $corner_y} {
+            lappend south $x0 [$inst getName]
+        } else {
+            set north_part $inst
+        }
+    }
+    if {[llength $south] != 6 || [dict values [lsort -real -stride 2 $south]] ne {u_part0 u_part1 u_part2}} {
+        error "P0, P1 and P2 are not in the south arm from west to east"
+    }
+    lassign [box $north_part] x0 y0 x1 y1
+    lassign [box [$block findInst u_part2]] px0 py0 px1 py1
+    if {[$north_part getName] ne "u_part3" || abs($x0 - $px0) > 1e-3} {
+        error "P3 is not above P2"
+    }
+    foreach inst [macro_insts fakeram_256x64] {
+        lassign [box $inst] x0 y0 x1 y1
+        if {$x0 < $corner_x || $y0 < $corner_y || $x1 > $px0} {
+            error "output buffer macro [$inst getName] is not in the hub"
+        }
+    }
+    return "P0 to P2 in the south arm, P3 above P2, output buffer in the hub"
+}
+
+section placement_report {
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    set figures {}
+    foreach {label pattern} {
+        setup {worst slack max (\S+)}
+        tns {tns max (\S+)}
+        hold {worst slack min (\S+)}
+        area {Design area (\S+ um\^2 \S+ utilization)}
+    } {
+        if {![regexp $pattern $text -> value]} {
+            error "[file tail $report_file] has no $label figure"
+        }
+        lappend figures "$label $value"
+    }
+    join $figures ", "
+}
+
+set required {withdrawn_shape routing_layers utilization keep_outs pin_sides macro_orientation
+    macro_placement placement_report}
+set failed 0
+set report [open [file dirname $db_file]/check_floorplan.rpt w]
+foreach result $results {
+    lassign $result name verdict message
+    set line [format "%-18s %s  %s" $name $verdict $message]
+    puts $line
+    puts $report $line
+    if {$verdict ne "PASS"} {
+        set failed 1
+    }
+}
+foreach name $required {
+    if {[lsearch -index 0 $results $name] < 0} {
+        set line [format "%-18s %s  %s" $name FAIL "section missing from the report"]
+        puts $line
+        puts $report $line
+        set failed 1
+    }
+}
+close $report
+if {$failed} {
+    error "check_floorplan: $design fails its floorplan targets"
+}
+puts "check_floorplan: $design meets its floorplan targets"

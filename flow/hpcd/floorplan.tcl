@@ -1,0 +1,126 @@
+# outline from the partition size
+# Partition origins sit on a 1.728 um grid in x and 0.54 um in y, so that
+# their sites, rails and pin tracks continue the top's. Channels are the
+# widest such step within the 12 um limit.
+set partitions [macro_insts hpcd_part]
+if {[llength $partitions] != 4} {
+    error "expected four hpcd_part instances, found [llength $partitions]"
+}
+set part_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+
+set channel_x [expr {floor(12.0 / 1.728) * 1.728}]
+set channel_y [expr {floor(12.0 / 0.54) * 0.54}]
+set strip_width 17.28
+set edge_x 5.184
+set edge_y 4.32
+set margin 1.08
+
+# south arm: output strip, then P0, P1 and P2; east arm: hub above P1, P3 above P2
+set part_x [list $strip_width \
+    [expr {$strip_width + $part_width + $channel_x}] \
+    [expr {$strip_width + 2 * ($part_width + $channel_x)}]]
+set corner_x [lindex $part_x 1]
+set corner_y [expr {$edge_y + $part_height + $channel_y}]
+set die_width [expr {[lindex $part_x 2] + $part_width + $edge_x}]
+set die_height [expr {$corner_y + $part_height + $channel_y}]
+lappend part_x [lindex $part_x 2]
+set part_y [list $edge_y $edge_y $edge_y $corner_y]
+puts [format "floorplan: die %.3f x %.3f um, inner corner at (%.3f, %.3f), the equalizer tile takes %.1f%%" \
+    $die_width $die_height $corner_x $corner_y \
+    [expr {100 * $corner_x * ($die_height - $corner_y) / ($die_width * $die_height)}]]
+
+# the outline is an L; the equalizer tile takes the north-west corner
+set die [list 0 0 $die_width 0 $die_width $die_height $corner_x $die_height $corner_x $corner_y 0 $corner_y]
+set core [list $margin $margin [expr {$die_width - $margin}] $margin \
+    [expr {$die_width - $margin}] [expr {$die_height - $margin}] \
+    [expr {$corner_x + $margin}] [expr {$die_height - $margin}] \
+    [expr {$corner_x + $margin}] [expr {$corner_y - $margin}] \
+    $margin [expr {$corner_y - $margin}]]
+initialize_floorplan -site $site -die_area $die -core_area $core
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions, pins north
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] \
+    x $part_x y $part_y {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    $inst setPlacementStatus FIRM
+}
+
+# output buffer
+# Both banks stand in the hub, bank 0 against the inner edge and bank 1
+# against the channel to P3, each as a low and high pair stacked from the
+# north margin down, pins towards the hub.
+set buffers {}
+foreach inst [macro_insts fakeram_256x64] {
+    if {![regexp {bank([01])_(low|high)} [$inst getName] -> bank half]} {
+        error "cannot tell the bank and half of output buffer macro [$inst getName]"
+    }
+    dict set buffers $bank $half $inst
+}
+set ram_width [microns [[[dict get $buffers 0 low] getMaster] getWidth]]
+set ram_height [microns [[[dict get $buffers 0 low] getMaster] getHeight]]
+set hub_left [expr {$corner_x + $margin}]
+set hub_right [expr {[lindex $part_x 3] - $channel_x}]
+set stack_top [expr {$die_height - $channel_y - $macro_halo}]
+foreach {bank left orientation} [list \
+    0 [expr {$hub_left + $macro_halo}] MY \
+    1 [expr {$hub_right - $macro_halo - $ram_width}] R0] {
+    set high_y [expr {$stack_top - $ram_height}]
+    set low_y [expr {$high_y - 2 * $macro_halo - $ram_height}]
+    foreach half {high low} y [list $high_y $low_y] {
+        set inst [dict get $buffers $bank $half]
+        place_macro -macro_name [$inst getName] -orientation $orientation \
+            -location [list [snap $left 0.432] [snap $y 2.16]]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# pins
+# Pins are spread from a start point along an edge, centred half their length
+# inside the outline. The placer would snap them to the bounding box, which
+# misses the inner edges of the L, so positions are given exactly.
+proc place_row {pins layer x y dx dy} {
+    set index 0
+    foreach pin $pins {
+        set px [expr {$x + $index * $dx}]
+        set py [expr {$y + $index * $dy}]
+        if {$dx != 0} {
+            set px [expr {[snap $px 0.048] + 0.012}]
+            set size {0.024 0.192}
+        } else {
+            set py [expr {[snap $py 0.048] + 0.012}]
+            set size {0.192 0.024}
+        }
+        place_pin -pin_name $pin -layer $layer -location [list $px $py] -pin_size $size \
+            -placed_status
+        incr index
+    }
+}
+
+proc bus {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits $name\[$bit\]
+    }
+    return $bits
+}
+
+set pitch 0.384
+
+# equalizer input on both inner edges, fanning out from the inner corner
+set west_half [concat in_valid [bus in_data 0 63]]
+set north_half [concat in_sof [bus in_data 64 127]]
+place_row [lreverse $west_half] M5 [expr {$corner_x - 2 - $pitch * ([llength $west_half] - 1)}] \
+    [expr {$corner_y - 0.096}] $pitch 0
+place_row [concat clk rst_n $north_half] M4 [expr {$corner_x + 0.096}] [expr {$corner_y + 2}] 0 $pitch
+
+# client framer on the west edge of the south arm
+set framer [concat out_valid out_sof out_eof [bus out_data 0 127] [bus out_status 0 63]]
+place_row $framer M4 0.096 [expr {($corner_y - $pitch * ([llength $framer] - 1)) / 2}] 0 $pitch
+
+# register ring and scan on the north edge above the hub
+set ring [concat ring_clk ring_rst_n ring_in_valid ring_in_sop [bus ring_in_data 0 15] \
+    ring_out_valid ring_out_sop [bus ring_out_data 0 15] scan_en [bus scan_in 0 3] [bus scan_out 0 3]]
+place_row $ring M5 [expr {($hub_left + $hub_right - $pitch * ([llength $ring] - 1)) / 2}] \
+    [expr {$die_height - 0.096}] $pitch 0
