@@ -1,18 +1,40 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
+SIGNOFF_CORES ?= 4
 
-.PHONY: test bench early checks model cases model-test signoff clean
+.PHONY: test bench bench-top bench-part mutants mutants-top mutants-part ci-check ci-early clean
 
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include flow/flow.mk
 
-test: bench part-place checks early
+# the checks CI runs on every landing
+test: bench mutants ci-check ci-early
 
-bench:
-	signoff run signoff/hpcd.toml --only lock,design,bench
-	signoff run signoff/hpcd_part.toml --only lock,design,bench
+bench: bench-top bench-part
+
+bench-top:
+	signoff run signoff/hpcd.toml --only lock,design,bench --out build/signoff/bench_hpcd
+
+bench-part:
+	signoff run signoff/hpcd_part.toml --only lock,design,bench --out build/signoff/bench_hpcd_part
+
+mutants: mutants-top mutants-part
+
+mutants-top:
+	signoff run signoff/hpcd.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_hpcd
+
+mutants-part:
+	signoff run signoff/hpcd_part.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_hpcd_part
+
+# floorplan and scan targets held on the globally placed partition
+ci-check: part-global-place
+	env $(SETTINGS) LEVEL=hpcd_part DB=$(PART)/3_1_global_place.odb $(OPENROAD) flow/check_floorplan.tcl
+
+ci-early: part-global-place top-synth
+	signoff run signoff/hpcd_part.toml --early $(PART)/3_1_global_place.odb
+	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v
 
 clean:
 	rm -rf build/*

@@ -4,6 +4,7 @@
 
 BUILD_DIR ?= build
 THREADS ?= 4
+PLACE_TIMING_DRIVEN ?= 1
 PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
@@ -18,7 +19,7 @@ COMMON := flow/common.tcl flow/platform.tcl $(PLATFORM_STAMP)
 PART_COMMON := $(COMMON) flow/hpcd_part/setup.tcl constraints/hpcd_part.sdc
 TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
-.PHONY: platform part-synth part-floorplan part-pdn part-place part-lef part-lib \
+.PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place top-global-place part-lef part-lib \
     part-check part-image top-synth top-floorplan top-pdn top-place top-check top-image \
     flow-place flow-check checks early
 
@@ -43,9 +44,14 @@ part-pdn: part-floorplan
 	    $(PART_COMMON) $(PART)/2_1_floorplan.stamp flow/power.tcl flow/hpcd_part/pdn.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/power.tcl
 
-part-place: part-pdn
+part-global-place: part-pdn
+	@$(STAGE) $(PART)/3_1_global_place.stamp $(PART)/logs/3_1_global_place.log \
+	    $(PART_COMMON) $(PART)/2_2_pdn.stamp flow/global_place.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/global_place.tcl
+
+part-place: part-global-place
 	@$(STAGE) $(PART)/3_place.stamp $(PART)/logs/3_place.log \
-	    $(PART_COMMON) $(PART)/2_2_pdn.stamp flow/place.tcl -- \
+	    $(PART_COMMON) $(PART)/3_1_global_place.stamp flow/place.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/place.tcl
 
 # partition views for the top: LEF from the floorplan, timing from placement
@@ -87,9 +93,14 @@ top-pdn: top-floorplan
 	    $(TOP_COMMON) $(TOP)/2_1_floorplan.stamp flow/power.tcl flow/hpcd/pdn.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/power.tcl
 
-top-place: top-pdn
+top-global-place: top-pdn
+	@$(STAGE) $(TOP)/3_1_global_place.stamp $(TOP)/logs/3_1_global_place.log \
+	    $(TOP_COMMON) $(TOP)/2_2_pdn.stamp flow/global_place.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/global_place.tcl
+
+top-place: top-global-place
 	@$(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
-	    $(TOP_COMMON) $(TOP)/2_2_pdn.stamp flow/place.tcl -- \
+	    $(TOP_COMMON) $(TOP)/3_1_global_place.stamp flow/place.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/place.tcl
 
 top-check: top-place

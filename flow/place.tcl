@@ -1,14 +1,7 @@
 source flow/common.tcl
 
-load_stage 2_2_pdn
-check_constraints
+load_stage 3_1_global_place
 set_routing_layers -signal M2-$max_signal_layer -clock M2-$max_signal_layer
-
-global_placement -timing_driven -density $place_density \
-    -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-report_placement_timing $build_dir/3_1_global_place_timing.rpt
-save_stage 3_1_global_place
 
 # port buffers, electrical repair and legal rows
 buffer_ports

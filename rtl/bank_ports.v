@@ -104,16 +104,22 @@ module bank_ports (
 
     assign flip_read_data = bank_read_data[64*flip_bank +: 64];
 
-    // pending components, from the data of every bank write
+    // Pending components, from the data of every bank write. The two sides
+    // never write in the same cycle, so each is taken straight from its own
+    // request, which keeps the window select off this path.
+    wire flip_nonzero = |flip_write_data[24:0];
+
     always @(posedge clk) begin : pending_update
         integer b;
 
         if (!rst_n) begin
             pending <= 256'd0;
         end else begin
+            if (flip_write_enable)
+                pending[flip_write_component] <= flip_nonzero;
             for (b = 0; b < 4; b = b + 1)
-                if (write_enable[b])
-                    pending[{write_address[6*b +: 6], b[1:0]}] <= |write_data[64*b +: 25];
+                if (array_write_enable[b])
+                    pending[{array_write_address[6*b +: 6], b[1:0]}] <= |array_write_data[64*b +: 25];
         end
     end
 
@@ -125,6 +131,8 @@ module bank_ports (
             for (b = 0; b < 4; b = b + 1)
                 assert (!(read_enable[b] && write_enable[b] && read_address[6*b +: 6] == write_address[6*b +: 6]))
                     else $error("bank %0d read and written at address %0d in one cycle", b, write_address[6*b +: 6]);
+            assert (array_window ? !flip_write_enable : (array_write_enable == 4'd0))
+                else $error("bank write from the side that does not own the ports");
         end
     end
 

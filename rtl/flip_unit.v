@@ -238,9 +238,12 @@ module flip_unit #(
         end
     endfunction
 
-    // The locator places log entry j in step 5 + j. In steps 10 to 13 it is
-    // given the position that entry j - 10 has in its crossing component, so
-    // that its own delta is the crossing delta for the update a cycle later.
+    // Log entry j is placed in step 5 + j, entry 0 by a locator of its own
+    // straight from the regfile read, and the others by the main locator,
+    // which also adds their own deltas and then that of entry 0 in step 9.
+    // In steps 10 to 13 the main locator is given the position that entry
+    // j - 10 has in its crossing component, so that its own delta is the
+    // crossing delta for the update a cycle later.
     reg [1:0] located_index;
 
     always @(*) begin
@@ -253,25 +256,43 @@ module flip_unit #(
             located_index = 2'd3;
     end
 
-    wire [7:0] located_position = stage[5] ? bank_read_data[32:25] : next_position;
     wire [2:0] located_count = stage[5] ? bank_read_data[59:57] : other_count;
     wire       located_present = (located_count > {1'b0, located_index});
-    wire [7:0]  locator_row;
-    wire [6:0]  locator_lane;
-    wire [7:0]  locator_crossing;
+    wire [7:0]  first_row;
+    wire [6:0]  first_lane;
+    wire [7:0]  first_crossing;
+    wire [7:0]  next_row;
+    wire [6:0]  next_lane;
+    wire [7:0]  next_crossing;
     wire [24:0] locator_own_delta;
+
+    bit_locator u_first_locator (
+        .component   (other),
+        .position    (bank_read_data[32:25]),
+        .row         (first_row),
+        .lane        (first_lane),
+        .half        (),
+        .crossing    (first_crossing),
+        .own_delta   (),
+        .cross_delta (),
+        .is_diagonal ()
+    );
 
     bit_locator u_locator (
         .component   (other),
-        .position    (located_position),
-        .row         (locator_row),
-        .lane        (locator_lane),
+        .position    (next_position),
+        .row         (next_row),
+        .lane        (next_lane),
         .half        (),
-        .crossing    (locator_crossing),
+        .crossing    (next_crossing),
         .own_delta   (locator_own_delta),
         .cross_delta (),
         .is_diagonal ()
     );
+
+    wire [7:0] locator_row = stage[5] ? first_row : next_row;
+    wire [6:0] locator_lane = stage[5] ? first_lane : next_lane;
+    wire [7:0] locator_crossing = stage[5] ? first_crossing : next_crossing;
 
     wire [3:0] entry_present = {other_count > 3'd3, other_count > 3'd2, other_count > 3'd1, other_count > 3'd0};
 
@@ -645,9 +666,11 @@ module flip_unit #(
                     entry_row[located_index] <= locator_row;
                     entry_lane[located_index] <= locator_lane;
                     entry_crossing[located_index] <= locator_crossing;
-                    if (located_present)
-                        other_syndrome <= (stage[5] ? bank_read_data[24:0] : other_syndrome) ^ locator_own_delta;
                 end
+                if ((stage[6] | stage[7] | stage[8]) && located_present)
+                    other_syndrome <= other_syndrome ^ locator_own_delta;
+                if (stage[9] && entry_present[0])
+                    other_syndrome <= other_syndrome ^ locator_own_delta;
 
                 if (stage[5])
                     next_position <= bank_read_data[40:33];
@@ -655,6 +678,8 @@ module flip_unit #(
                     next_position <= other_log[23:16];
                 if (stage[7])
                     next_position <= other_log[31:24];
+                if (stage[8])
+                    next_position <= other_log[7:0];
                 for (k = 0; k < 4; k = k + 1)
                     if (stage[k+9])
                         next_position <= crossing_position(other, other_log[8*k +: 8]);
