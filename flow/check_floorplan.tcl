@@ -19,7 +19,9 @@ proc section {name body} {
 }
 
 proc box {object} {
-    set box [$object getBBox]
+    if {[catch {$object getBBox} box]} {
+        set box $object
+    }
     return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
@@ -120,7 +122,14 @@ section utilization {
             set cell_area [expr {$cell_area + $area}]
         }
     }
-    set core_area [expr {([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $core_box 3] - [lindex $core_box 1])}]
+    set core_area 0.0
+    set points [[$block getCoreAreaPolygon] getPoints]
+    for {set i 0} {$i < [$points size] - 1} {incr i} {
+        set a [$points get $i]
+        set b [$points get [expr {$i + 1}]]
+        set core_area [expr {$core_area + ([microns [$a getX]] * [microns [$b getY]] - [microns [$b getX]] * [microns [$a getY]]) / 2}]
+    }
+    set core_area [expr {abs($core_area)}]
     set percent [expr {100 * ($cell_area + $macro_area) / $core_area}]
     if {[info exists utilization] && abs($percent - 100 * $utilization) > 5} {
         error [format "utilization %.1f%%, target %.0f%% within 5 points" $percent [expr {100 * $utilization}]]
@@ -161,8 +170,10 @@ section keep_outs {
         }
         foreach term [$block getBTerms] {
             foreach pin [$term getBPins] {
-                if {[overlaps [box $pin] $notch]} {
-                    error "pin [$term getName] lies in the equalizer tile"
+                foreach shape [$pin getBoxes] {
+                    if {[overlaps [box $shape] $notch]} {
+                        error "pin [$term getName] lies in the equalizer tile"
+                    }
                 }
             }
         }

@@ -21,7 +21,7 @@ TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
 .PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place top-global-place part-lef part-lib \
     part-check part-image top-synth top-floorplan top-pdn top-place top-check top-image \
-    flow-place flow-check checks early
+    flow-place flow-check
 
 # platform copy without the withdrawn fakeram_256x128
 platform:
@@ -113,10 +113,3 @@ top-image: top-place
 
 flow-place: part-place top-place
 flow-check: part-check top-check
-
-# CI places the partition only; the top is judged on its netlist
-checks: part-check
-
-early: part-place top-synth
-	signoff run signoff/hpcd_part.toml --early $(PART)/3_place.odb
-	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v

@@ -47,6 +47,7 @@ dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 setundef -zero
 
+# each mapped output driven by a BUFx2 and loaded by about four inputs
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_[lindex $threshold_tags 0]"
 puts $constraints "set_load 3.898"

@@ -1,10 +1,7 @@
 source flow/common.tcl
 
 # One corner a session, since with several loaded every view takes the slow
-# clock-to-output. The model leaves out the clock port's driving cell, which
-# write_timing_model would otherwise count into every arc. Before the tree the
-# clock nets are ideal, or the clock gates driving thousands of unbuffered
-# flops would count as 13 ns of insertion delay.
+# clock-to-output.
 set corner $::env(CORNER)
 read_db $build_dir/3_place.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -13,8 +10,24 @@ foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
     read_liberty $lib
 }
 set_flow_settings
+
+# The SDC is read without its driving cells. write_timing_model would count
+# the clock port's driver into every arc, and before the tree that driver
+# alone gives 13 ns of insertion delay into 2,600 flops.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_constraints
-set_drive 0 [get_ports clk]
-set_ideal_network [concat [get_ports clk] [get_pins -hierarchical */GCLK]]
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# The placed block has no clock tree, and its clock gates drive thousands of
+# flops unbuffered. A tree is built in this session alone, so that the model
+# carries a plausible insertion delay. It is an estimate until the views come
+# from the routed block.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

@@ -76,7 +76,7 @@ def pack_status(converged, cutoff, passes, nonzero, flips, backtracks, retired):
 class Decode:
     # one frame in one partition, from the loaded plane to the unloaded plane and status
 
-    def __init__(self, beats, max_passes, decoders=4, retire_limit=None, old_anchors=None):
+    def __init__(self, beats, max_passes, decoders=2, retire_limit=None, old_anchors=None):
         self.bits = list(beats)
         self.anchors = [0] * frame.ROWS
         self.valid_halves = set()

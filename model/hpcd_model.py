@@ -50,7 +50,7 @@ class Frame:
 class Model:
     # top level of one decoder: input stage, partitions, packer and counters, driven by stimulus lines
 
-    def __init__(self, lines, decoders=4):
+    def __init__(self, lines, decoders=2):
         self.lines = lines
         self.decoders = decoders
         self.default_passes = 2 * decoders

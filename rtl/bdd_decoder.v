@@ -35,8 +35,8 @@ module bdd_decoder (
     localparam [1:0] OUTCOME_FAILED = 2'd1;
     localparam [1:0] OUTCOME_FLIPS = 2'd2;
 
-    // The component number, log, log count and backtracked flag of the word
-    // ride along every stage as one bundle (bits 7:0, 39:8, 42:40, 43).
+    // component, log, log count and backtracked flag ride along as one
+    // bundle (bits 7:0, 39:8, 42:40 and 43)
     localparam BUNDLE = 44;
 
     // read capture and issue register
@@ -65,8 +65,8 @@ module bdd_decoder (
 
     // D1: D = S1^3 + S3 and E = S1^5 + S5
     //
-    // The powers are formed ahead of D1, in the cycle that reads the bank,
-    // because the table lookups that follow fill every later stage.
+    // the powers are formed ahead of D1, in the cycle that reads the bank,
+    // because the table lookups that follow fill every later stage
     wire [7:0] read_s1;
     wire [7:0] read_cube;
     wire [7:0] read_fifth;
@@ -165,9 +165,9 @@ module bdd_decoder (
 
     // stage 2: exponent sums
     //
-    // With x = y + S1 the locator becomes y^3 + (E/D) y + D. For E not zero,
-    // y = lambda z with lambda = D^2/E gives z^3 + v z + v, v = E^3/D^5. For
-    // E zero, y^3 = D and lambda is a cube root of D. A root is then
+    // with x = y + S1 the locator becomes y^3 + (E/D) y + D. for E not zero,
+    // y = lambda z with lambda = D^2/E gives z^3 + v z + v, v = E^3/D^5. for
+    // E zero, y^3 = D and lambda is a cube root of D. a root is then
     // x = lambda (mu + z) with mu = S1/lambda.
     wire [7:0] v_partial_sum;
     wire [7:0] v_partial_carry;
@@ -181,7 +181,7 @@ module bdd_decoder (
     wire [7:0] log_mu;
     wire [7:0] log_lambda;
 
-    // log v = 3 log E - 5 log D, where a rotation doubles and a complement negates
+    // log v = 3 log E - 5 log D, a rotation doubles and a complement negates
     mod255_csa u_v_first (
         .a     (d2_log_e),
         .b     ({d2_log_e[6:0], d2_log_e[7]}),
@@ -341,6 +341,8 @@ module bdd_decoder (
     wire       last_component;
     wire       mismatch;
     wire       fail;
+    wire       flips;
+    wire [2:0] take;
 
     gf_log u_log_w0 (.value(d4_w0), .logarithm(log_w0));
     gf_log u_log_w1 (.value(d4_w1), .logarithm(log_w1));
@@ -370,13 +372,18 @@ module bdd_decoder (
                 | (mismatch & (last_component | (located == 2'd3)))
                 | (~last_component & |(root & on_diagonal));
 
+    assign flips = ~d4_word_zero & ~fail;
+
+    // position 255 goes into the first slot without a root
+    assign take[0] = flips & (root[0] | mismatch);
+    assign take[1] = flips & (root[1] | (mismatch & root[0]));
+    assign take[2] = flips & (root[2] | (mismatch & root[0] & root[1]));
+
     reg              d5_valid;
     reg [7:0]        d5_position_0;
     reg [7:0]        d5_position_1;
     reg [7:0]        d5_position_2;
-    reg [2:0]        d5_root;
-    reg              d5_flips;
-    reg              d5_extend;
+    reg [2:0]        d5_take;
     reg [1:0]        d5_outcome;
     reg [BUNDLE-1:0] d5_bundle;
 
@@ -386,9 +393,7 @@ module bdd_decoder (
             d5_position_0 <= 8'd0;
             d5_position_1 <= 8'd0;
             d5_position_2 <= 8'd0;
-            d5_root <= 3'd0;
-            d5_flips <= 1'b0;
-            d5_extend <= 1'b0;
+            d5_take <= 3'd0;
             d5_outcome <= OUTCOME_EMPTY;
             d5_bundle <= {BUNDLE{1'b0}};
         end else if (advance) begin
@@ -397,9 +402,7 @@ module bdd_decoder (
                 d5_position_0 <= p0 | {8{~root[0]}};
                 d5_position_1 <= p1 | {8{~root[1]}};
                 d5_position_2 <= p2 | {8{~root[2]}};
-                d5_root <= root;
-                d5_flips <= ~d4_word_zero & ~fail;
-                d5_extend <= mismatch;
+                d5_take <= take;
                 d5_outcome <= d4_word_zero ? OUTCOME_EMPTY : (fail ? OUTCOME_FAILED : OUTCOME_FLIPS);
                 d5_bundle <= d4_bundle;
             end
@@ -415,8 +418,8 @@ module bdd_decoder (
     wire [7:0]  d5_component;
     wire [31:0] d5_log;
     wire [2:0]  d5_log_count;
-    wire        flips;
-    wire [2:0]  d5_take;
+    wire        flipping;
+    wire [2:0]  slot_take;
 
     assign slot_position[0] = d5_position_0;
     assign slot_position[1] = d5_position_1;
@@ -424,12 +427,8 @@ module bdd_decoder (
     assign d5_component = d5_bundle[7:0];
     assign d5_log = d5_bundle[39:8];
     assign d5_log_count = d5_bundle[42:40];
-    assign flips = d5_valid & d5_flips;
-
-    // position 255 goes into the first slot without a root
-    assign d5_take[0] = flips & (d5_root[0] | d5_extend);
-    assign d5_take[1] = flips & (d5_root[1] | (d5_extend & d5_root[0]));
-    assign d5_take[2] = flips & (d5_root[2] | (d5_extend & d5_root[0] & d5_root[1]));
+    assign flipping = d5_valid & (d5_outcome == OUTCOME_FLIPS);
+    assign slot_take = d5_take & {3{d5_valid}};
 
     genvar g;
     generate
@@ -448,9 +447,9 @@ module bdd_decoder (
         end
     endgenerate
 
-    // Slots sort by position, and equal positions by slot number. Slots
-    // without a root hold 255, and the extended position is put in the first
-    // of them, so the flips always take the first ranks.
+    // slots sort by position and equal positions by slot number. slots
+    // without a root hold 255 and position 255 is put in the first of them,
+    // so the flips always take the first ranks.
     reg [2:0]  precedes [0:2];
     reg [1:0]  rank [0:2];
     reg [2:0]  select [0:2];
@@ -470,10 +469,10 @@ module bdd_decoder (
         end
         for (i = 0; i < 3; i = i + 1) begin
             for (j = 0; j < 3; j = j + 1) begin
-                select[i][j] = (rank[j] == i[1:0]) & d5_take[j];
+                select[i][j] = (rank[j] == i[1:0]) & slot_take[j];
             end
         end
-        taken = {1'b0, d5_take[0]} + {1'b0, d5_take[1]} + {1'b0, d5_take[2]};
+        taken = {1'b0, slot_take[0]} + {1'b0, slot_take[1]} + {1'b0, slot_take[2]};
     end
 
     // net log: entries that the proposal repeats leave, new positions follow in ascending order
@@ -498,9 +497,9 @@ module bdd_decoder (
             keep[j] = entry_valid[j];
         end
         for (i = 0; i < 3; i = i + 1) begin
-            append[i] = d5_take[i];
+            append[i] = slot_take[i];
             for (j = 0; j < 4; j = j + 1) begin
-                match = d5_take[i] & entry_valid[j] & (d5_log[8*j +: 8] == slot_position[i]);
+                match = slot_take[i] & entry_valid[j] & (d5_log[8*j +: 8] == slot_position[i]);
                 if (match) begin
                     keep[j] = 1'b0;
                     append[i] = 1'b0;
@@ -612,10 +611,10 @@ module bdd_decoder (
             lane_2 <= out_lane[2];
             crossing_2 <= out_crossing[2];
             cross_delta_2 <= out_cross_delta[2];
-            log_next <= (flips & ~overflow) ? net_log : 32'd0;
-            log_next_count <= (flips & ~overflow) ? net_total[2:0] : 3'd0;
-            log_overflow <= flips & overflow;
-            backtracked <= flips & d5_bundle[43];
+            log_next <= (flipping & ~overflow) ? net_log : 32'd0;
+            log_next_count <= (flipping & ~overflow) ? net_total[2:0] : 3'd0;
+            log_overflow <= flipping & overflow;
+            backtracked <= flipping & d5_bundle[43];
         end
     end
 

@@ -7,7 +7,6 @@ module flip_unit #(
     input  wire                     active,
     input  wire                     advance,
     input  wire                     late,
-    input  wire [DECODERS-1:0]      proposal_valid,
     input  wire [DECODERS-1:0]      next_proposal_valid,
     input  wire [DECODERS-1:0]      proposal_stale,
     output wire                     slot_end,

@@ -4,8 +4,8 @@ module gf_cube_root (
     output wire [7:0] root_log
 );
 
-    // For a nonzero cube alpha^(3m) the entry is {1, m}, where alpha^m is one
-    // of its three cube roots. Other values read as zero.
+    // a nonzero cube alpha^(3m) reads as {1, m}, alpha^m being one of its
+    // three cube roots, and every other value as zero
     function [2303:0] root_table;
         input integer unused;
         integer n;

@@ -5,13 +5,10 @@ module gf_cubic_roots (
     output wire       three_roots
 );
 
-    // Entry n lists two roots of z^3 + v z + v with v = alpha^n, and whether
-    // the cubic splits into three distinct roots. The third root is the sum of
-    // the two. Entry 255 is never a logarithm and holds the roots 1 and
-    // alpha^85 of z^3 + 1, for the case of a pure cube.
-    //
-    // The table holds 4,096 bits of root pairs (bits 16n to 16n+15) followed
-    // by 256 flags.
+    // entry n lists two roots of z^3 + v z + v with v = alpha^n and flags a
+    // split into three distinct roots, the third being the sum of the two.
+    // entry 255 is never a logarithm, so it holds the roots 1 and alpha^85 of
+    // z^3 + 1 for the pure cube.
     function [4351:0] root_table;
         input integer unused;
         integer n;
@@ -44,45 +41,27 @@ module gf_cubic_roots (
                 n = (3 * log_z + 255 - log_z_plus_1) % 255;
                 count = {30'd0, counts[2*n +: 2]};
                 if (count < 2) begin
-                    root_table[16*n + 8*count +: 8] = z[7:0];
+                    root_table[17*n + 8*count +: 8] = z[7:0];
                 end
                 counts[2*n +: 2] = count[1:0] + 2'd1;
             end
 
             for (n = 0; n < 255; n = n + 1) begin
-                root_table[4096 + n] = (counts[2*n +: 2] == 2'd3);
+                root_table[17*n + 16] = (counts[2*n +: 2] == 2'd3);
             end
-            root_table[16*255 +: 16] = {omega, 8'h01};
-            root_table[4096 + 255] = 1'b1;
+            root_table[17*255 +: 17] = {1'b1, omega, 8'h01};
         end
     endfunction
 
-    function [255:0] column;
-        input [4351:0] entries;
-        input integer bit_index;
-        integer n;
-        begin
-            for (n = 0; n < 256; n = n + 1) begin
-                column[n] = (bit_index < 16) ? entries[16*n + bit_index] : entries[4096 + n];
-            end
-        end
-    endfunction
+    wire [16:0] entry;
 
-    localparam [4351:0] ROOTS = root_table(0);
-
-    // one-hot select and column masks, as in gf_log
-    wire [255:0] selected;
-    wire [16:0]  entry;
-
-    assign selected = 256'd1 << index;
-
-    genvar b;
-    generate
-        for (b = 0; b < 17; b = b + 1) begin : read
-            localparam [255:0] COLUMN = column(ROOTS, b);
-            assign entry[b] = |(selected & COLUMN);
-        end
-    endgenerate
+    lookup_table #(
+        .WIDTH   (17),
+        .CONTENT (root_table(0))
+    ) u_table (
+        .index (index),
+        .entry (entry)
+    );
 
     assign root_0 = entry[7:0];
     assign root_1 = entry[15:8];

@@ -5,8 +5,8 @@ module gf_power #(
     output reg  [7:0] power
 );
 
-    // For EXPONENT = 2^t + 1 the power a^(2^t) a is a quadratic form in the
-    // bits of a. Entry 8i+j holds the coefficient of a[i] a[j] for i < j and
+    // for EXPONENT = 2^t + 1 the power a^(2^t) a is a quadratic form in the
+    // bits of a. entry 8i+j holds the coefficient of a[i] a[j] for i < j and
     // that of a[i] for i = j.
     function [511:0] coefficient_table;
         input integer exponent;

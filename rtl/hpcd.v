@@ -27,7 +27,7 @@ module hpcd (
 );
 
     // must match the default of hpcd_part, which is instantiated as is
-    localparam DECODERS = 4;
+    localparam DECODERS = 2;
     localparam MAX_PASSES = 2 * DECODERS;
 
     // chains are stitched at scan insertion

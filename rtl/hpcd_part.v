@@ -1,5 +1,5 @@
 module hpcd_part #(
-    parameter DECODERS = 4
+    parameter DECODERS = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -224,7 +224,6 @@ module hpcd_part #(
         .active                (active),
         .advance               (advance),
         .late                  (late),
-        .proposal_valid        (proposal_valid),
         .next_proposal_valid   (next_proposal_valid),
         .proposal_stale        (proposal_stale),
         .slot_end              (flip_slot_end),

@@ -6,7 +6,7 @@ module lookup_table #(
     output wire [WIDTH-1:0] entry
 );
 
-    // The table is read through one-hot row and column selects. Indexing
+    // the table is read through one-hot row and column selects. indexing
     // CONTENT directly lets yosys infer a ROM and merge the pipeline registers
     // around it into the read port, which moves logic across stage boundaries.
     function [255:0] column;

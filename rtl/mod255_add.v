@@ -4,8 +4,8 @@ module mod255_add (
     output wire [7:0] sum
 );
 
-    // End-around-carry adder with a circular prefix tree. Either operand may be
-    // 255, the second code of zero, and the sum is always given as 0 to 254.
+    // end-around-carry adder with a circular prefix tree. either operand may
+    // be 255, the second code of zero, and the sum always comes out as 0 to 254.
     wire [7:0] generate_0;
     wire [7:0] propagate_0;
     wire [7:0] generate_1;

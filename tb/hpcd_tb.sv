@@ -23,7 +23,7 @@ module hpcd_tb;
     localparam logic [7:0] RING_STATUS = 8'h03;
     localparam logic [7:0] COUNTERS = 8'h10;
     localparam logic [15:0] ID_VALUE = 16'h4843;
-    localparam logic [15:0] CONFIG_RESET = 16'd8;
+    localparam logic [15:0] CONFIG_RESET = 16'd4;
 
     localparam int ZERO = 0;
     localparam int SINGLE = 1;

@@ -1,13 +1,21 @@
 set design hpcd
 set sdc_file constraints/hpcd.sdc
+set asynchronous_inputs {rst_n ring_rst_n}
+
+# synthesis
+# The partition is a black box here. The top maps to LVT and RVT only, since
+# with SLVT as well a third of its cells came out SLVT, over the 32% cap.
 set blackboxes {hpcd_part}
 set synth_delay_target_ps 941
 set synth_threshold_tags {L R}
 
-set max_signal_layer M7
-
-set level_lefs [list $::env(BUILD_DIR)/hpcd_part/hpcd_part.lef]
-set level_libs [list ss $::env(BUILD_DIR)/hpcd_part/hpcd_part_ss.lib ff $::env(BUILD_DIR)/hpcd_part/hpcd_part_ff.lib]
-set asynchronous_inputs {rst_n ring_rst_n}
+# floorplan
 set macro_halo 2.16
+set level_lefs [list $::env(BUILD_DIR)/hpcd_part/hpcd_part.lef]
+set level_libs [list \
+    ss $::env(BUILD_DIR)/hpcd_part/hpcd_part_ss.lib \
+    ff $::env(BUILD_DIR)/hpcd_part/hpcd_part_ff.lib]
+
+# placement and routing
 set place_density 0.60
+set max_signal_layer M7

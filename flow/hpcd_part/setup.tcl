@@ -1,14 +1,17 @@
 set design hpcd_part
 set sdc_file constraints/hpcd_part.sdc
+set asynchronous_inputs {}
+
+# synthesis
 set blackboxes {}
 set synth_delay_target_ps 941
 
-set max_signal_layer M6
+# floorplan
 set utilization 0.52
-
+set macro_halo 2.16
 set level_lefs {}
 set level_libs {ss {} ff {}}
 
-set macro_halo 2.16
+# placement and routing
 set place_density 0.60
-set asynchronous_inputs {}
+set max_signal_layer M6
