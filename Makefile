@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: test bench bench-top bench-part mutants mutants-top mutants-part ci-check ci-early clean
+.PHONY: test bench bench-top bench-part mutants mutants-top mutants-part ci-check ci-early signoff clean
 
 -include model/model.mk
 -include model/murphi/murphi.mk
@@ -35,6 +35,11 @@ ci-check: part-global-place
 ci-early: part-global-place top-synth
 	signoff run signoff/hpcd_part.toml --early $(PART)/3_1_global_place.odb
 	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v
+
+# every level through the flow as far as it goes, then the whole sign-off
+signoff: flow-place flow-check
+	signoff run signoff/hpcd_part.toml
+	signoff run signoff/hpcd.toml
 
 clean:
 	rm -rf build/*
