@@ -98,6 +98,12 @@ does not and L has at most two positions. Otherwise the decode fails.
 Passes and slots
 ~~~~~~~~~~~~~~~~
 
+The partition is built with DECODERS = 2. At first synthesis, with four
+decoders, a partition held 89,188 cells and the top 11,326, so two decoders
+bring the total of four partitions and the top nearest the planned 116,000
+cells. The flip unit, which takes proposals one at a time, bounds the decode
+rate either way, so the second pair of decoders gained little.
+
 Decoding runs in passes. At the start of a pass the partition takes a snapshot
 of the pending vector, in which bit c is set when component c is not zero. A
 pass issues every component of the snapshot once, in index order, in slots.
