@@ -101,8 +101,9 @@ Passes and slots
 The partition is built with DECODERS = 2. At first synthesis, with four
 decoders, a partition held 89,188 cells and the top 11,326, so two decoders
 bring the total of four partitions and the top nearest the planned 116,000
-cells. The flip unit, which takes proposals one at a time, bounds the decode
-rate either way, so the second pair of decoders gained little.
+cells. The flip unit, which takes proposals one at a time, limits the decode
+rate, and every frame of the bench's workload run (24 frames at a bit error
+rate of 1.5e-3) converges with two decoders.
 
 Decoding runs in passes. At the start of a pass the partition takes a snapshot
 of the pending vector, in which bit c is set when component c is not zero. A
