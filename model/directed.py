@@ -1,6 +1,6 @@
 from collections import Counter, defaultdict
 
-from model import channel, decoder, frame
+from model import bch, channel, decoder, frame, gf
 
 HAZARDS = (
     ("h1_stale", "stale drop of a bit that an earlier commit flipped"),
@@ -235,3 +235,196 @@ def report(results):
     for name, label in HAZARDS:
         lines.append(f"  {name:14s} {total[name]:4d}  {str(frames[name] or 'none'):22s} {label}")
     return "\n".join(lines) + "\n", total
+
+
+# frames for the decoder branches, the pass limit and long backtracks
+def clique(components):
+    # every pair of the components shares one error, so each holds one error per partner and fails every pass
+    errors = set()
+    for index, first in enumerate(components):
+        for second in components[index + 1:]:
+            errors ^= channel.component_errors(first, (position(first, second),))
+    return errors
+
+
+def cubic_terms(positions):
+    s1, s3, s5, _ = bch.split(channel.key_of(positions))
+    d = bch.cube(s1) ^ s3
+    e = gf.power(s1, 5) ^ s5
+    return d, e
+
+
+def pure_cube(rng, component, count, blocked):
+    # positions with E = S1^5 + S5 = 0 and D not zero. D has a cube root for three real errors and none for more
+    choices = [p for p in range(1, frame.ROWS - component) if component + p not in blocked]
+    while True:
+        positions = tuple(sorted(rng.sample(choices, count)))
+        d, e = cubic_terms(positions)
+        if d == 0 or e != 0:
+            continue
+        if (gf.power(d, 85) == 1) == (count == 3):
+            return positions
+
+
+def pure_cube_frame(rng, plan):
+    # plan holds (component, error count), components in ascending order below every crossing
+    blocked = {component for component, _ in plan}
+    errors = set()
+    cases = []
+    for component, count in plan:
+        positions = pure_cube(rng, component, count, blocked)
+        blocked.update(component + p for p in positions)
+        errors |= channel.component_errors(component, positions)
+        cases.append((component, positions))
+    return errors, cases
+
+
+def first_decode(result, component):
+    # the first proposal of the component, and whether an earlier commit changed its word before it
+    touched = False
+    for event in result.events:
+        if event.component == component:
+            return event, touched
+        if event.kind in ("commit", "backtrack") and any(other == component for other, _ in crossed(event)):
+            touched = True
+    return None, touched
+
+
+def check_pure_cube(result, cases):
+    lines = []
+    for component, positions in cases:
+        event, touched = first_decode(result, component)
+        expected = "commit" if len(positions) == 3 else "failed"
+        if event is None or touched or event.pass_number != 1 or event.kind != expected:
+            raise RuntimeError(f"component {component} does not reach the pure cube case")
+        if expected == "commit" and tuple(event.positions) != positions:
+            raise RuntimeError(f"component {component} locates {event.positions}, not {positions}")
+        d, _ = cubic_terms(positions)
+        lines.append(f"component {component} (decoder {component % 2}), {len(positions)} errors at {list(positions)}, "
+                     f"E = 0, D = {d:#04x}, {event.kind} in pass 1")
+    return lines
+
+
+def last_component_frame(rng, owners, odd):
+    # owners hold four errors each and fail in pass 1, so component 255 sees three errors at their indices;
+    # odd proposes two errors and its parity bit
+    blocked = set(owners) | {odd}
+    errors = set()
+    for owner in owners:
+        choices = [p for p in range(1, frame.ROWS - owner) if owner + p not in blocked]
+        positions = rng.sample(choices, 3)
+        blocked.update(owner + p for p in positions)
+        errors |= channel.component_errors(owner, positions + [frame.ROWS])
+    choices = [p for p in range(1, frame.ROWS - odd) if odd + p not in blocked]
+    pair = rng.sample(choices, 2)
+    errors |= channel.component_errors(odd, pair + [frame.ROWS])
+    return errors
+
+
+def check_last_component(result, owners, odd):
+    lines = []
+    event, _ = first_decode(result, frame.ROWS)
+    if event is None or event.kind != "commit" or tuple(event.positions) != tuple(sorted(owners)):
+        raise RuntimeError("component 255 does not commit three flips")
+    lines.append(f"component 255 (decoder 1) commits positions {list(event.positions)} in pass {event.pass_number}")
+    event, _ = first_decode(result, odd)
+    if event is None or event.kind != "commit" or frame.ROWS not in event.positions:
+        raise RuntimeError(f"component {odd} does not commit its parity bit")
+    lines.append(f"component {odd} (decoder 1) commits positions {list(event.positions)} in pass {event.pass_number}")
+    return lines
+
+
+def replay_logs(result):
+    # flip log of the backtracked component at each backtrack
+    logs = defaultdict(list)
+    found = []
+    for event in result.events:
+        if event.kind == "commit":
+            for place in event.positions:
+                if place in logs[event.component]:
+                    logs[event.component].remove(place)
+                else:
+                    logs[event.component].append(place)
+        if event.kind == "backtrack":
+            found.append((event, list(logs[event.other])))
+            logs[event.other] = []
+    return found
+
+
+def long_backtracks(result, size):
+    rows = []
+    for event, log in replay_logs(result):
+        log_rows = [frame.locate(event.other, place)[0] for place in log]
+        if len(log) >= size and len(set(log_rows)) == len(log):
+            rows.append((event, log, log_rows))
+    return rows
+
+
+def long_backtrack(completer, rng, second_commit):
+    # owner miscorrects three bits in three rows, and the crossing of one holds seven errors, so it proposes
+    # that anchored bit once its own crossings have fixed them. With second_commit, one real error of the owner
+    # is fixed by its crossing in pass 1 while six other crossings fail, so the owner commits that bit again
+    # in pass 2 and its log holds four entries at the backtrack.
+    owner = rng.randrange(0, 12)
+    word = completer.weight_eight(rng, owner, (), lambda p: 16 < p < 250 - owner)
+    upper = [p for p in word if p >= 128]
+    if len(upper) < 3:
+        return None
+    wrong = rng.sample(upper, 3)
+    real = sorted(word - set(wrong))
+    target = owner + max(wrong) if second_commit else owner + rng.choice(wrong)
+    place = position(target, owner)
+    if second_commit:
+        low, high = target - 12, 255
+    else:
+        low, high = owner + 8, target - 40
+    seven = complement(completer, rng, target, (place,), low, high) if low < high - 10 else None
+    if not seven:
+        return None
+    errors = channel.component_errors(owner, real) | channel.component_errors(target, seven)
+    used = [crossings(owner, word), crossings(target, seven), (owner,)]
+
+    # filler pairs keep eight groups pending ahead of target, so that its crossings retire before its read
+    if not second_commit:
+        fillers = [target - 36 + 8 * step for step in range(4)]
+        for filler in fillers:
+            errors |= channel.component_errors(filler, (4,))
+        used.append(fillers + [filler + 4 for filler in fillers])
+    else:
+        fixed = rng.choice(real)
+        failing = [p for p in real if p != fixed] + [p for p in wrong if owner + p != target]
+        for p in failing:
+            other = channel.crossing(owner, p)
+            extra = [q for q in range(1, frame.ROWS) if other - 6 < (other + q) % frame.ROWS < 255]
+            extra = rng.sample(extra, 3)
+            errors ^= channel.component_errors(other, extra)
+            used.append(crossings(other, extra))
+    if not disjoint(*used):
+        return None
+    kind = "four" if second_commit else "three"
+    return errors, owner, f"component {owner} logs {kind} flips in {kind} rows, then {target} backtracks it"
+
+
+def search_long_backtrack(completer, rng, second_commit, limit=4000):
+    size = 4 if second_commit else 3
+    for _ in range(limit):
+        try:
+            built = long_backtrack(completer, rng, second_commit)
+        except RuntimeError:
+            continue
+        if built is None:
+            continue
+        errors, owner, note = built
+        result = decode(errors)
+        if any(event.other == owner for event, _, _ in long_backtracks(result, size)):
+            return errors, owner, note
+    raise RuntimeError(f"no backtrack of a log of {size} entries")
+
+
+def check_long_backtrack(result, owner, size):
+    for event, log, rows in long_backtracks(result, size):
+        if event.other == owner:
+            s5_bit = [place for place in log if (bch.DELTA[place] >> 19) & 1]
+            return [f"component {event.component} backtracks {owner} in pass {event.pass_number}, "
+                    f"log positions {log} in rows {rows}, S5 bit 3 set for {s5_bit}"]
+    raise RuntimeError(f"component {owner} is not backtracked with {size} log entries")

@@ -25,6 +25,7 @@ class Run:
         self.notes = []
         self.end = 0
         self.report = None
+        self.checks = []
         for cycle in range(16):
             self.at(cycle).control &= ~RST_N
         self.at(0).control |= RING_RESET
@@ -55,6 +56,10 @@ class Run:
         self.end = max(self.end, start + LATENCY + frame.OUTPUT_WORDS)
         self.notes.append(f"frame at cycle {start}: {note or f'{len(errors)} bit errors'}")
         return start + SLOT_CYCLES
+
+    def check(self, start, test):
+        # test takes the decode of the frame at start and returns lines for info.txt, or raises
+        self.checks.append((start, test))
 
     def stray(self, start, count):
         for cycle in range(start, start + count):
@@ -209,7 +214,9 @@ def errors_high(completer):
 def anchors(completer):
     run = Run("anchors", 104, "Directed frames for the flip unit: anchor set, vetoes by two anchors and by the log "
                               "limit, backtrack, stale drops, three bits in one plane half, two proposals on one "
-                              "plane word, updates 37, 41, 37 of bank 1, and reads of a lazily cleared anchor half.")
+                              "plane word, updates 37, 41, 37 of bank 1, reads of a lazily cleared anchor half, the pure "
+                              "cube branch of the cubic on both decoders, three flips of component 255, and "
+                              "backtracks of logs with three and four entries in distinct rows.")
     rng = run.rng
 
     # frames 0 to 3 fill the plane pairs that frames 4 to 7 take as anchor pairs
@@ -232,6 +239,26 @@ def anchors(completer):
     start = run.frame(start, errors, note="one component miscorrects two bits that become anchors")
     errors, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
     start = run.frame(start, errors, note="two components miscorrect through their shared bit")
+
+    # pure cube branch of the cubic on both decoders
+    for plan in (((1, 3), (2, 3), (5, 4), (6, 5)), ((9, 3), (10, 3), (13, 5), (14, 4))):
+        errors, cases = directed.pure_cube_frame(rng, plan)
+        run.check(start, lambda result, cases=cases: directed.check_pure_cube(result, cases))
+        start = run.frame(start, errors, note="E = 0 in the first decode of components "
+                                              + ", ".join(str(component) for component, _ in plan))
+
+    # component 255 locates three flips in lane 127, and an odd component proposes its parity bit
+    owners, odd = (100, 111, 130), 7
+    run.check(start, lambda result: directed.check_last_component(result, owners, odd))
+    start = run.frame(start, directed.last_component_frame(rng, owners, odd),
+                      note="component 255 flips three bits, component 7 flips two and its parity bit")
+
+    # backtracks of logs with three and four entries in distinct rows
+    for second_commit in (False, True):
+        errors, owner, note = directed.search_long_backtrack(completer, rng, second_commit)
+        size = 4 if second_commit else 3
+        run.check(start, lambda result, owner=owner, size=size: directed.check_long_backtrack(result, owner, size))
+        start = run.frame(start, errors, note=note)
     return run
 
 
@@ -331,8 +358,9 @@ def ring():
 
 
 def passes(completer):
-    run = Run("passes", 110, "max_passes set by config writes to 0, 1, 3 and 15 (above the limit of 8), each for "
-                             "the same two error patterns, which need several passes.")
+    run = Run("passes", 110, "max_passes set by config writes to 0, 1, 3 and 15 (above the limit of 4), each for "
+                             "the same two error patterns, which need several passes. Five components that fail every "
+                             "pass then end on the limit of 4, with max_passes 15 and after a write of 4.")
     rng = run.rng
     slow = five_flips(rng, completer)
     slower, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
@@ -344,7 +372,44 @@ def passes(completer):
         label = "reset value" if value is None else f"max_passes {value}"
         start = run.frame(start, slow, note=f"five-flip pattern, {label}")
         start = run.frame(start, slower, note=f"twin pattern, {label}")
+
+    # five components that fail every pass, with 15 clamped to the limit and then with 4 written
+    stuck = directed.clique((20, 21, 22, 23, 24))
+    for value in (None, 4):
+        if value is not None:
+            run.config(start - SLOT_CYCLES + GUARD, value)
+            start = start - SLOT_CYCLES + 2 * GUARD
+        run.check(start, lambda result: pass_limit(result, 4))
+        start = run.frame(start, stuck, note=f"components 20 to 24 share an error in every pair, max_passes {value or 15}")
+
+    # a pass that starts in cycle 1004 is cut off in its snapshot slot time, which still counts the pass
+    errors = snapshot_cutoff(random.Random(1104))
+    run.check(start, snapshot_cut)
+    start = run.frame(start, errors, note="cut off after the snapshot slot time in cycle 1004")
     return run
+
+
+def snapshot_cutoff(rng):
+    while True:
+        errors = random_errors(rng, rng.choice((2.5e-3, 3e-3, 3.5e-3, 4e-3)))
+        result = decode_errors(errors, 4)
+        if result.cutoff and result.pass_starts[-1] == decoder.CUTOFF_CYCLE - 1:
+            return errors
+
+
+def snapshot_cut(result):
+    if not result.cutoff or result.pass_starts[-1] != decoder.CUTOFF_CYCLE - 1 or result.passes >= 4:
+        raise RuntimeError("frame is not cut off in a snapshot slot time")
+    return [f"snapshot slot time of pass {result.passes} in cycle {result.pass_starts[-1]}, cut off with "
+            f"{result.nonzero()} components nonzero"]
+
+
+def pass_limit(result, limit):
+    failed = [event for event in result.events if event.kind == "failed"]
+    if result.passes != limit or result.cutoff or result.nonzero() != 5 or len(failed) != 5 * limit \
+            or len(result.events) != len(failed):
+        raise RuntimeError(f"frame does not end on the pass limit of {limit}")
+    return [f"{result.passes} passes, every one with five failed proposals, not cut off, 5 components nonzero"]
 
 
 def cutoff_cases(completer):
@@ -436,6 +501,11 @@ def write(run, model):
         if missing:
             raise RuntimeError(f"run {run.name} does not reach {missing}")
         text += extra
+    if run.checks:
+        decodes = {item.sof: item.decode for item in model.frames}
+        text += "\ndirected cases reached in the model event log:\n"
+        for start, test in run.checks:
+            text += "".join(f"  frame at cycle {start}: {line}\n" for line in test(decodes[start]))
     folder = os.path.join(CASES, run.name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:

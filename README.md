@@ -33,8 +33,8 @@ level and synthesis at the top. Clock tree, routing, GDS and the whole
 | Partition utilization | 52% | 51.2% (cells and macros over the core) | part-place-2 |
 | Partition layers | M1 to M6 | M2 to M6 signals, pins at or below M6 | part-place-2, floorplan check |
 | Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check |
-| Cells, partition | about 26,000 planned | 89,188 at first synthesis (DECODERS = 4) | first synthesis |
-| Cells, top | about 12,000 planned | 11,326 at first synthesis | first synthesis |
+| Cells, partition | about 26,000 planned | 89,188 at first synthesis (DECODERS = 4), 66,673 now (DECODERS = 2) | synthesis in CI |
+| Cells, top | about 12,000 planned | 11,326 at first synthesis, 11,316 now | synthesis in CI |
 | Channels, IR drop, SLVT share, top layers | see the specification | not measured | not run |
 
 Every figure comes from a run recorded in `runs/` or from the bench, on the
@@ -46,9 +46,10 @@ views and are estimates.
 The partition holds DECODERS component decoders. At first synthesis with
 four decoders a partition held 89,188 cells and the top 11,326, about 368,000
 in all against the plan's 116,000. DECODERS is therefore set to 2, the value
-that comes nearest, and the planned size is the one that needs correcting:
-the locked limits plan 52,000 cells for a partition and 24,000 for the top,
-and synthesis may hold 1.5 times that.
+that comes nearest: a partition now holds 66,673 cells and the total is about
+278,000. The planned size is the one that needs correcting. The locked limits
+plan 52,000 cells for a partition and 24,000 for the top, and synthesis may
+hold 1.5 times that, which both levels meet.
 
 ## Building
 
