@@ -28,12 +28,13 @@ mutants-top:
 mutants-part:
 	signoff run signoff/hpcd_part.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_hpcd_part
 
-# floorplan and scan targets held on the globally placed partition
-ci-check: part-global-place
-	env $(SETTINGS) LEVEL=hpcd_part DB=$(PART)/3_1_global_place.odb $(OPENROAD) flow/check_floorplan.tcl
+# floorplan and scan targets held on the legalized partition, since keep-outs
+# are only honoured once the rows are legal
+ci-check: part-place
+	env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/check_floorplan.tcl
 
-ci-early: part-global-place top-synth
-	signoff run signoff/hpcd_part.toml --early $(PART)/3_1_global_place.odb
+ci-early: part-place top-synth
+	signoff run signoff/hpcd_part.toml --early $(PART)/3_place.odb
 	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v
 
 # every level through the flow as far as it goes, then the whole sign-off

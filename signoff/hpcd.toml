@@ -33,3 +33,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only shifts them and opens the clock gates' test pins"
+
+# shift keeps the functional budgets on the data ports, and every clock and
+# reset port is driven like the data ports
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -27,3 +27,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only shifts them and opens the clock gates' test pins"
+
+# port budgets of the partition, from the top's channel stages: an input
+# keeps 40% of the cycle for the top and an output leaves it 50%
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
