@@ -12,9 +12,11 @@ Run                      Level      Stage reached      WNS ps  TNS ns       Hold
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 part-place-1             hpcd_part  placement          -610.7  -1,349.8     +4.0   not run   not run   15,010 um2, 55%
 part-place-2             hpcd_part  placement          -255.7  -111.1       +4.1   not run   not run   13,856 um2, 51%
+part-place-3             hpcd_part  placement          -539.4  -742.3       +4.0   not run   not run   11,891 um2, 52%
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
-Both runs used DECODERS = 4 and timing-driven global placement, and neither
-ran timing repair. The records are ``part-place-1.rst`` and
-``part-place-2.rst``, and ``hpcd_part_place.png`` is the layout of
-part-place-2.
+Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
+the placement that CI makes, with DECODERS = 2 and without the timing-driven
+reweighting. No run has had timing repair. The records are
+``part-place-1.rst`` to ``part-place-3.rst``, and ``hpcd_part_place.png`` is
+the layout of part-place-2.

@@ -24,13 +24,13 @@ level and synthesis at the top. Clock tree, routing, GDS and the whole
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | partition placed with WNS -255.7 ps, TNS -111 ns (ideal clocks, DECODERS = 4) | part-place-2 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | partition placed with WNS -255.7 ps, TNS -111 ns (ideal clocks, DECODERS = 4, timing-driven); -539.4 ps with DECODERS = 2 as CI places it, without timing-driven placement | part-place-2, part-place-3 |
 | Hold at FF | met | +4.1 ps at placement, ideal clocks | part-place-2 |
 | Throughput | 255 cycles a frame | 255.00 cycles a frame (`FIGURE cycles_per_frame`) | bench, +test=workload |
 | Frame latency | model's, cycle for cycle | 1,310 cycles, equal to the model on RTL in all twelve bench runs | bench |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Partition utilization | 52% | 51.2% (cells and macros over the core) | part-place-2 |
+| Partition utilization | 52% | 52.5% (cells and macros over the core) | part-place-3 |
 | Partition layers | M1 to M6 | M2 to M6 signals, pins at or below M6 | part-place-2, floorplan check |
 | Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check |
 | Cells, partition | about 26,000 planned | 89,188 at first synthesis (DECODERS = 4), 66,673 now (DECODERS = 2) | synthesis in CI |
