@@ -10,67 +10,110 @@ that covers the case in this repository. Bench runs are named by their
 Plan review
 -----------
 
-====  ===========================================  ========  =========================================  =========================================
-#     Failing case                                 Severity  Fix                                        Covered by
-====  ===========================================  ========  =========================================  =========================================
-1     Component 0 proposes positions 130, 140,     serious   Plane address and write word driven        ``flip_unit`` assertion on proposal to
-      150: three reads of one plane half. With              straight from the flip unit's registers,   first write; ``+test=anchors`` (three
-      registered macro inputs and outputs the               only read data registered. First write at  bits in one half); placed timing of the
-      first write lands at edge 7.                          edge 5.                                    macro paths at SS.
-2     Commits in flight overrun the unload near    serious   Cut-off at cycle 1,005 (1,020 less the     ``+test=cutoff``, ``+test=errors_high``;
-      cycle 1,020.                                          15-cycle backtrack). The running proposal  ``flip_unit`` assertion of no plane
-                                                            finishes, later results are discarded,     access from cycle 1,020.
-                                                            the status gives the retired count.
-3     Whole-row lazy anchor clear exposes a stale  serious   510 valid bits, one per row half.          ``+test=anchors`` (lazy-clear case).
-      anchor of frame f-4 in the other half.
-4     Config change in mid-decode, and a core      serious   Sampling at each partition's ``ld_sof``;   ``+test=ring_reset``, ``+test=core_reset``,
-      reset alone returning the core copy to                the configuration is transferred again     ``+test=both_resets``, ``+test=passes``.
-      defaults.                                             after either reset.
-5     A dropped command word swaps the framing of  serious   ``sop`` marks command words; a data word   ``+test=ring``, ``+test=ring_reset``.
-      every later packet.                                   without a command word is dropped.
-6     Early ``in_sof`` gives a partition a new     serious   255-cycle slots; the early frame is        ``+test=format``.
-      ``ld_sof`` 865 cycles after its last.                 dropped and counted, the open frame is
-                                                            marked.
-7     Unequal register depth makes unloads of      serious   Equal ``ld_`` and ``ul_`` depth for every  ``+test=workload`` (back-to-back frames
-      consecutive frames collide at the return              partition.                                 through all four partitions). No bench
-      mux.                                                                                             check of one ``ul_valid`` at a time: the
-                                                                                                       bench cannot see inside the top.
-8     Status too narrow (about 44 bits needed).    serious   64-bit status, every field sized for its   ``+test=errors_high``, ``+test=cutoff``.
-                                                            largest value.
-9     A three-entry flip log cannot undo five net  serious   Net log of at most four; a commit that     ``+test=anchors`` (five-flip case).
-      flips.                                                would exceed it is vetoed.
-10    Two proposals on one plane word lose an      serious   Proposals run one at a time, and a         ``+test=anchors``; commit-pipeline
-      update.                                               proposal reads only after the previous     Murphi model.
-                                                            one's writes.
-11    Crossing updates 37, 41, 37 on one bank      serious   Write port driven from the modify logic;   ``flip_unit`` assertion of no same-cycle
-      lose one update with registered regfile               the schedule never reads a word in the     read and write of one bank word;
-      inputs.                                               cycle it is written. The closest such      commit-pipeline Murphi model (empty
-                                                            sequence the schedule allows spans 11      bypass set); ``+test=anchors`` (bank 1
-                                                            cycles.                                    updates 37, 41, 37).
-12    Top channels cannot carry the planned        serious   Horizontal top runs on M2, M4 and M6 in    Floorplan check of the top; top global
-      buses.                                                channels and margins, one broadcast        route.
-                                                            ``ld_data`` bus, OR-merged ``ul_``.
-13    IR split of 1% and 2% fails at the top.      serious   Bumps every 50 um per rail as points       ``signoff`` ir at both levels and the
-                                                            along the straps; 0.5% and 2.5%.           project's sum of the two drops.
-14    A fifth or sixth decoder never gets work.    minor     DECODERS chosen among 2, 3 and 4.          Cell counts at first synthesis.
-====  ===========================================  ========  =========================================  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Component 0 proposes positions 130, 140 and 150, three reads of one plane half. With registered macro inputs and outputs the first write lands at edge 7.
+     - serious
+     - Plane address and write word driven straight from the flip unit's registers, only read data registered. The first write lands at edge 5.
+     - ``flip_unit`` assertion on proposal to first write; ``+test=anchors`` (three bits in one half); placed timing of the macro paths at SS.
+   * - 2
+     - Commits in flight overrun the unload near cycle 1,020.
+     - serious
+     - Cut-off at cycle 1,005 (1,020 less the 15-cycle backtrack). The running proposal finishes, later results are discarded, and the status gives the retired count.
+     - ``+test=cutoff``, ``+test=errors_high``; ``hpcd_part`` assertion of no plane access from cycle 1,020.
+   * - 3
+     - A whole-row lazy anchor clear exposes a stale anchor of frame f-4 in the other half.
+     - serious
+     - 510 valid bits, one per row half.
+     - ``+test=anchors`` (lazy-clear case).
+   * - 4
+     - A config change in mid-decode, and a core reset alone returning the core copy to defaults.
+     - serious
+     - Sampling at each partition's ``ld_sof``, and the configuration is transferred again after either reset.
+     - ``+test=ring_reset``, ``+test=core_reset``, ``+test=both_resets``, ``+test=passes``.
+   * - 5
+     - A dropped command word swaps the framing of every later packet.
+     - serious
+     - ``sop`` marks command words, and a data word without a command word is dropped.
+     - ``+test=ring``, ``+test=ring_reset``.
+   * - 6
+     - An early ``in_sof`` gives a partition a new ``ld_sof`` 865 cycles after its last.
+     - serious
+     - 255-cycle slots. The early frame is dropped and counted, and the open frame is marked.
+     - ``+test=format``.
+   * - 7
+     - Unequal register depth makes unloads of consecutive frames collide at the return mux.
+     - serious
+     - Equal ``ld_`` and ``ul_`` depth for every partition.
+     - ``+test=workload`` (back-to-back frames through all four partitions); ``return_chain`` assertion of one unload at a time.
+   * - 8
+     - The status is too narrow (about 44 bits needed).
+     - serious
+     - 64-bit status, every field sized for its largest value.
+     - ``+test=errors_high``, ``+test=cutoff``.
+   * - 9
+     - A three-entry flip log cannot undo five net flips.
+     - serious
+     - A net log of at most four. A commit that would exceed it is vetoed.
+     - ``+test=anchors`` (five-flip case).
+   * - 10
+     - Two proposals on one plane word lose an update.
+     - serious
+     - Proposals run one at a time, and a proposal reads only after the previous one's writes.
+     - ``+test=anchors``, ``+test=hazards``; commit-pipeline Murphi model.
+   * - 11
+     - Crossing updates 37, 41, 37 on one bank lose one update with registered regfile inputs.
+     - serious
+     - The write port is driven from the modify logic, and the schedule never reads a word in the cycle it is written. The closest such sequence the schedule allows spans 11 cycles.
+     - ``bank_ports`` assertion of no same-cycle read and write of one bank word; commit-pipeline Murphi model (empty bypass set); ``+test=anchors`` (bank 1 updates 37, 41, 37).
+   * - 12
+     - The top channels cannot carry the planned buses.
+     - serious
+     - Horizontal top runs on M2, M4 and M6 in channels and margins, one broadcast ``ld_data`` bus, OR-merged ``ul_`` buses.
+     - Floorplan check of the top and top global route (not run yet).
+   * - 13
+     - An IR split of 1% and 2% fails at the top.
+     - serious
+     - Bumps every 50 um on each rail, entered as points along the straps, and a split of 0.5% and 2.5%.
+     - ``signoff`` ir at both levels and the project's sum of the two drops (not run yet).
+   * - 14
+     - A fifth or sixth decoder never gets work.
+     - minor
+     - DECODERS is chosen among 2, 3 and 4. It is 2.
+     - Cell counts at first synthesis, in the specification.
 
 Second review
 -------------
 
-====  ===========================================  ========  =========================================  =========================================
-#     Failing case                                 Severity  Fix                                        Covered by
-====  ===========================================  ========  =========================================  =========================================
-15    Components 5, 6 and 7 share a slot. If the   serious   A pass starts only after every result of   Message model in Murphi (passes never
-      next pass is issued before component 5                the previous pass has retired (seven       overlap); ``model/`` self-test;
-      commits, every later pass reads old                   drain slot times and one snapshot slot     ``+test=errors_low``.
-      syndromes of 6 and 7 and all eight passes             time).
-      are lost.
-16    The reset synchronizer's output falls at     serious   Two more flip-flops without asynchronous   ``reset_sync``; crossings check of the
-      any time and feeds the D inputs of the                clear follow the synchronizer, so the      reset; ``+test=core_reset``.
-      synchronously reset output registers, which           reset reaches the logic only at an edge.
-      can go metastable.
-17    The top IR analysis has no stated load for   serious   Each partition enters the top analysis     ``signoff`` ir of the top, whose report
-      the four partitions (about 99 mW).                    with the power of its own signed-off run,  must show the partitions' current.
-                                                            over its M6 supply pins.
-====  ===========================================  ========  =========================================  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Components 5, 6 and 7 share a slot. If the next pass is issued before component 5 commits, every later pass reads old syndromes of 6 and 7 and all passes are lost.
+     - serious
+     - A pass starts only after every result of the previous pass has retired (seven drain slot times and one snapshot slot time).
+     - Message model in Murphi (passes never overlap); ``model/`` self-test; ``+test=errors_low``.
+   * - 16
+     - The reset synchronizer's output falls at any time and feeds the D inputs of synchronously reset output registers, which can go metastable.
+     - serious
+     - Two more flip-flops without asynchronous clear follow the synchronizer, so the reset reaches the logic only at an edge.
+     - ``reset_sync``; ``+test=core_reset``; crossings check of the reset (not run yet).
+   * - 17
+     - The top IR analysis has no stated load for the four partitions (about 99 mW).
+     - serious
+     - Each partition enters the top analysis with the power of its own signed-off run, over its M6 supply pins.
+     - ``signoff`` ir of the top, whose report must show the partitions' current (not run yet).

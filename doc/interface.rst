@@ -180,7 +180,7 @@ Ring access during ``ring_rst_n``                  Ignored. A data word whose co
 Ring access during ``rst_n`` alone                 Executed. The registers are in the ring domain.
                                                    The core uses the reset values until the
                                                    configuration has been transferred again.
-``rst_n`` and ``ring_rst_n`` together               Both domains restart. The reset values are
+``rst_n`` and ``ring_rst_n`` together              Both domains restart. The reset values are
                                                    transferred once both have left reset.
 Two ring packets back to back                      Executed in order. A command word immediately
                                                    after a data word starts a new packet.

@@ -235,17 +235,17 @@ most once in 1,020 cycles. It owns two plane pairs, X and Y, each of two
 ``fakeram_256x64`` macros. For a frame, one pair holds the bits and the other
 the anchors. The roles swap at every frame the partition receives.
 
-==============  ====================  ====================  ================================
-Cycles          Bit pair              Anchor pair           Syndrome banks
-==============  ====================  ====================  ================================
-0 to 254        load row r            unload of the earlier frame, if it is due
-                                                            write component r
-255 to 288                                                  flush: merge the wrapped partials
-                                                            of components 0 to 126, write 255
-289 to 1,004    flip unit reads and   flip unit reads and   issue reads, flip unit RMW
-                writes                writes
-1,020 to 1,274  unload row r                                
-==============  ====================  ====================  ================================
+=================  =====================  =====================  ======================================
+Cycles             Bit pair               Anchor pair            Syndrome banks
+=================  =====================  =====================  ======================================
+0 to 254           load row r             unload of the          write component r (in cycle r + 2)
+                                          earlier frame, if due
+255 to 288                                                       flush the wrapped partials of
+                                                                 components 0 to 126, write 255
+289 to 1,004       flip unit reads and    flip unit reads and    issue reads, flip unit RMW
+                   writes                 writes
+1,020 to 1,274     unload row r
+=================  =====================  =====================  ======================================
 
 The unload of a frame is timed from the frame's own ``ld_sof``, so an idle gap
 before the next frame does not move it. The unload reads the bit pair, which

@@ -23,9 +23,10 @@ lookup was split across the access cycle and the next, and the decoder's GF
 tables were rebuilt as one-hot row and column lookups with the powers formed
 ahead of the first stage. The ``rst_n`` input budget was not changed.
 
-=========  =========  ============
+=========  =========  =============
 Figure     Before     After (run 2)
-=========  =========  ============
+=========  =========  =============
 WNS        -610.7 ps  -255.7 ps
 TNS        -1,350 ns  -111 ns
 Hold       +4.0 ps    +4.1 ps
+=========  =========  =============
