@@ -37,9 +37,17 @@ level and synthesis at the top. Clock tree, routing, GDS and the whole
 | Cells, top | about 12,000 planned | 11,326 at first synthesis, 11,316 now | synthesis in CI |
 | Channels, IR drop, SLVT share, top layers | see the specification | not measured | not run |
 
-Every figure comes from a run recorded in `runs/` or from the bench, on the
-commits of 24 December 2026. The SRAM figures rest on typical-only timing
-views and are estimates.
+The bench, mutant, synthesis and part-place-3 figures come from a CI run of
+commit 2212f36 on a clean clone (about 20 minutes). part-place-1 and
+part-place-2 ran on the RTL of commits c651f99 and 460b827 with four
+decoders. Figures that involve the SRAMs rest on typical-only timing views
+and are estimates.
+
+Closed: the specification and review table, the reference model, the Murphi
+models, the full RTL of both levels, the testbench (twelve runs, all passing),
+the partition's mutant bars. Open: timing closure, the top placement, clock
+tree, routing, GDS and every later sign-off check, coverage, and the top's
+mutant bars (`signoff/pending`).
 
 ## Sizes and DECODERS
 
