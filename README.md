@@ -39,7 +39,7 @@ level and synthesis at the top. Clock tree, routing, GDS and the whole
 
 The bench, mutant, synthesis and part-place-3 figures come from a CI run of
 commit 2212f36 on a clean clone (about 20 minutes). part-place-1 and
-part-place-2 ran on the RTL of commits c651f99 and 460b827 with four
+part-place-2 ran on RTL between commits c651f99 and 460b827, with four
 decoders. Figures that involve the SRAMs rest on typical-only timing views
 and are estimates.
 
