@@ -48,23 +48,25 @@ Partition ports
 Port               Dir   Width  Function
 =================  ====  =====  ==================================================
 clk                in    1      core clock
-rst_n              in    1      synchronous reset from the top's synchronizer
-ld_valid           in    1      beat present, high for the 255 beats of a frame
-ld_sof             in    1      first beat of a frame
-ld_data            in    128    beat r in the cycle r after ``ld_sof``
+rst_n              in    1      synchronous reset, one cycle ahead of the logic
+ld_valid           in    1      beat present, one cycle ahead of ``ld_data``
+ld_sof             in    1      first beat of a frame, one cycle ahead of beat 0
+ld_data            in    128    beat r in cycle r
 ul_valid           out   1      corrected row present, cycles 1,022 to 1,276
 ul_sof             out   1      row 0, cycle 1,022
 ul_data            out   128    row r in cycle 1,022 + r
 ul_status          out   64     status with row 0, bits 2 and 63:48 zero
-cfg_max_passes     in    4      pass limit, sampled at ``ld_sof``
+cfg_max_passes     in    4      pass limit, sampled in cycle 0
 scan_en            in    1      scan shift enable and clock-gate test enable
 scan_in            in    4      scan chain inputs
 scan_out           out   4      scan chain outputs
 =================  ====  =====  ==================================================
 
-Cycles are counted from the cycle in which ``ld_sof`` is high. The distributor
-gives a partition at most one ``ld_sof`` in 1,020 cycles. All ``ul_`` outputs
-are zero outside the unload.
+Cycles are counted from the cycle in which beat 0 is on ``ld_data``, which is
+the cycle after ``ld_sof`` is high. The partition registers ``rst_n``,
+``ld_valid`` and ``ld_sof`` at its boundary, so each takes effect one cycle
+after it is seen at the port. The distributor gives a partition at most one
+``ld_sof`` in 1,020 cycles. All ``ul_`` outputs are zero outside the unload.
 
 Timing at the ports
 -------------------
@@ -73,7 +75,8 @@ Timing at the ports
 Event                                             Cycle
 ================================================  ===========================
 ``in_sof`` at the top port                        0
-``ld_sof`` at the partition port                  5
+``ld_sof`` at the partition port                  4
+beat 0 on ``ld_data``, partition cycle 0          5
 ``ul_sof`` at the partition port                  1,027
 ``out_sof`` at the top port                       1,310
 ``out_eof`` at the top port                       1,517

@@ -183,12 +183,19 @@ Because every stall freezes every stage together, the outcome depends only on
 the sequence of slots and on the cycle budget above, never on where the stalls
 fall.
 
+The decoder stages take a clock that a clock gate opens only in the last cycle
+of a slot time, and the decoders' read capture one that opens only in its
+first cycle. The end of a slot time is known late, behind the anchor read of a
+veto, so it drives two gate enables instead of a load enable on every decoder
+register.
+
 Cut-off
 ~~~~~~~
 
-Partition cycles count from the cycle in which ``ld_sof`` is high at the
-partition's port (cycle 0). The first slot time of a frame begins in cycle 289.
-No proposal and no slot time starts in cycle 1,005 or later, which is 1,020
+Partition cycles count from the cycle in which beat 0 is on ``ld_data`` at
+the partition's port (cycle 0), one cycle after ``ld_sof`` is high there. The
+first slot time of a frame begins in cycle 289. No proposal and no slot time
+starts in cycle 1,005 or later, which is 1,020
 less the longest proposal (15 cycles), so every plane access of the flip unit
 ends before the unload starts in cycle 1,020. A decode that has not ended by
 then is cut off: the proposal in the flip unit finishes, every later proposal
@@ -230,7 +237,7 @@ check of its own cycle budget.
 Partition schedule
 ------------------
 
-All times are partition cycles from ``ld_sof``. A partition receives a frame at
+All times are partition cycles. A partition receives a frame at
 most once in 1,020 cycles. It owns two plane pairs, X and Y, each of two
 ``fakeram_256x64`` macros. For a frame, one pair holds the bits and the other
 the anchors. The roles swap at every frame the partition receives.
@@ -410,8 +417,13 @@ Accepted frames are numbered from 0 after reset and dealt to partition
 (number mod 4). Since slots last 255 cycles, a partition never receives a new
 ``ld_sof`` less than 1,020 cycles after its previous one. The ``ld_data`` bus
 is one broadcast bus, with ``ld_valid`` and ``ld_sof`` for each partition.
-``ld_sof`` reaches the partition port five cycles after ``in_sof`` is at the
-top port, through the same number of register stages for every partition.
+``ld_sof`` reaches the partition port four cycles after ``in_sof`` is at the
+top port, through the same number of register stages for every partition, and
+beat 0 follows on ``ld_data`` one cycle later. The partition registers
+``ld_valid``, ``ld_sof`` and its reset once at the boundary, so they start
+their fan-out from a flip-flop, and the top sends them one stage ahead of the
+data (and the reset from the third stage of its synchronizer) to keep every
+partition cycle where it was.
 
 Return path and packer
 ~~~~~~~~~~~~~~~~~~~~~~

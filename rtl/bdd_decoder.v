@@ -1,8 +1,8 @@
 module bdd_decoder (
     input  wire        clk,
+    input  wire        capture_clk,
     input  wire        rst_n,
     input  wire        first_cycle,
-    input  wire        advance,
     input  wire        issue_valid,
     input  wire [7:0]  issue_component,
     input  wire [63:0] bank_read_data,
@@ -47,19 +47,22 @@ module bdd_decoder (
 
     assign read_word = first_cycle ? bank_read_data[60:0] : capture_word;
 
+    // capture_clk runs in the first cycle of a slot time and clk at its
+    // end, so neither needs an enable on its registers
+    always @(posedge capture_clk) begin
+        if (!rst_n)
+            capture_word <= 61'd0;
+        else if (r_valid)
+            capture_word <= bank_read_data[60:0];
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            capture_word <= 61'd0;
             r_valid <= 1'b0;
             r_component <= 8'd0;
         end else begin
-            if (first_cycle & r_valid) begin
-                capture_word <= bank_read_data[60:0];
-            end
-            if (advance) begin
-                r_valid <= issue_valid;
-                r_component <= issue_component;
-            end
+            r_valid <= issue_valid;
+            r_component <= issue_component;
         end
     end
 
@@ -93,7 +96,7 @@ module bdd_decoder (
             d1_parity <= 1'b0;
             d1_word_zero <= 1'b0;
             d1_bundle <= {BUNDLE{1'b0}};
-        end else if (advance) begin
+        end else begin
             d1_valid <= r_valid;
             if (r_valid) begin
                 d1_s1 <= read_s1;
@@ -145,7 +148,7 @@ module bdd_decoder (
             d2_parity <= 1'b0;
             d2_word_zero <= 1'b0;
             d2_bundle <= {BUNDLE{1'b0}};
-        end else if (advance) begin
+        end else begin
             d2_valid <= d1_valid;
             if (d1_valid) begin
                 d2_log_s1 <= log_s1;
@@ -244,7 +247,7 @@ module bdd_decoder (
             d3_parity <= 1'b0;
             d3_word_zero <= 1'b0;
             d3_bundle <= {BUNDLE{1'b0}};
-        end else if (advance) begin
+        end else begin
             d3_valid <= d2_valid;
             if (d2_valid) begin
                 // entry 255 of the root table holds the cube roots of unity, used when D or E is zero
@@ -310,7 +313,7 @@ module bdd_decoder (
             d4_word_zero <= 1'b0;
             d4_parity <= 1'b0;
             d4_bundle <= {BUNDLE{1'b0}};
-        end else if (advance) begin
+        end else begin
             d4_valid <= d3_valid;
             if (d3_valid) begin
                 d4_w0 <= z0 ^ mu;
@@ -396,7 +399,7 @@ module bdd_decoder (
             d5_take <= 3'd0;
             d5_outcome <= OUTCOME_EMPTY;
             d5_bundle <= {BUNDLE{1'b0}};
-        end else if (advance) begin
+        end else begin
             d5_valid <= d4_valid;
             if (d4_valid) begin
                 d5_position_0 <= p0 | {8{~root[0]}};
@@ -591,7 +594,7 @@ module bdd_decoder (
             log_next_count <= 3'd0;
             log_overflow <= 1'b0;
             backtracked <= 1'b0;
-        end else if (advance) begin
+        end else begin
             valid <= d5_valid;
             component <= d5_valid ? d5_component : 8'd0;
             outcome <= d5_valid ? d5_outcome : OUTCOME_EMPTY;
@@ -620,7 +623,7 @@ module bdd_decoder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n & advance & r_valid) begin
+        if (rst_n & r_valid) begin
             assert (read_word[59:57] <= 3'd4) else $error("log count above 4 in the word of component %0d", r_component);
         end
         if (rst_n & valid) begin

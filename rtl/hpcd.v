@@ -35,18 +35,21 @@ module hpcd (
 
     // resets
     wire core_rst_n;
+    wire part_rst_n;
     wire ring_reset_n;
 
     reset_sync u_core_reset (
         .clk         (clk),
-        .reset_n_in  (rst_n),
-        .reset_n_out (core_rst_n)
+        .reset_n_in    (rst_n),
+        .reset_n_out   (core_rst_n),
+        .reset_n_early (part_rst_n)
     );
 
     reset_sync u_ring_reset (
         .clk         (ring_clk),
-        .reset_n_in  (ring_rst_n),
-        .reset_n_out (ring_reset_n)
+        .reset_n_in    (ring_rst_n),
+        .reset_n_out   (ring_reset_n),
+        .reset_n_early ()
     );
 
     // input and distribution
@@ -87,7 +90,7 @@ module hpcd (
 
     hpcd_part u_part0 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (part_rst_n),
         .ld_valid       (ld_valid[0]),
         .ld_sof         (ld_sof[0]),
         .ld_data        (ld_data),
@@ -103,7 +106,7 @@ module hpcd (
 
     hpcd_part u_part1 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (part_rst_n),
         .ld_valid       (ld_valid[1]),
         .ld_sof         (ld_sof[1]),
         .ld_data        (ld_data),
@@ -119,7 +122,7 @@ module hpcd (
 
     hpcd_part u_part2 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (part_rst_n),
         .ld_valid       (ld_valid[2]),
         .ld_sof         (ld_sof[2]),
         .ld_data        (ld_data),
@@ -135,7 +138,7 @@ module hpcd (
 
     hpcd_part u_part3 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (part_rst_n),
         .ld_valid       (ld_valid[3]),
         .ld_sof         (ld_sof[3]),
         .ld_data        (ld_data),

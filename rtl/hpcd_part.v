@@ -23,7 +23,21 @@ module hpcd_part #(
     // chains are stitched at scan insertion
     assign scan_out = 4'b0000;
 
-    wire frame_start = ld_valid & ld_sof;
+    // boundary registers
+    // The reset and the frame controls arrive one cycle ahead of ld_data and
+    // are registered here, so that their fan-out into the partition starts
+    // from a flop and not from the port budget.
+    reg reset_n;
+    reg load_valid;
+    reg load_sof;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+        load_valid <= rst_n & ld_valid;
+        load_sof <= rst_n & ld_sof;
+    end
+
+    wire frame_start = load_valid & load_sof;
 
     // syndrome array
     wire [127:0] row_data;
@@ -37,10 +51,10 @@ module hpcd_part #(
 
     syndrome_array u_array (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .scan_en        (scan_en),
-        .ld_valid       (ld_valid),
-        .ld_sof         (ld_sof),
+        .ld_valid       (load_valid),
+        .ld_sof         (load_sof),
         .ld_data        (ld_data),
         .row_data       (row_data),
         .busy           (array_busy),
@@ -94,7 +108,7 @@ module hpcd_part #(
         .DECODERS (DECODERS)
     ) u_engine (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (reset_n),
         .scan_en             (scan_en),
         .ld_sof              (frame_start),
         .cfg_max_passes      (cfg_max_passes),
@@ -134,7 +148,7 @@ module hpcd_part #(
 
     bank_ports u_banks (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .array_window         (array_window),
         .array_read_enable    (array_read_enable),
         .array_read_address   (array_read_address),
@@ -154,14 +168,25 @@ module hpcd_part #(
         .pending              (pending)
     );
 
-    // decoders, clocked only in the cycles in which their registers can load
+    // decoder clocks
+    // The decoder stages load only at the end of a slot time and the read
+    // capture only in its first cycle. Gating their clocks keeps advance,
+    // which settles late behind the anchor read, off some 2,800 enables.
     wire decoder_clk;
+    wire capture_clk;
 
     clock_gate u_decoder_gate (
         .clk         (clk),
-        .enable      (advance | first_cycle | ~rst_n),
+        .enable      (advance | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (decoder_clk)
+    );
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (first_cycle | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
     );
 
     genvar d;
@@ -169,9 +194,9 @@ module hpcd_part #(
         for (d = 0; d < DECODERS; d = d + 1) begin : decoders
             bdd_decoder u_decoder (
                 .clk             (decoder_clk),
-                .rst_n           (rst_n),
+                .capture_clk     (capture_clk),
+                .rst_n           (reset_n),
                 .first_cycle     (first_cycle),
-                .advance         (advance),
                 .issue_valid     (issue_valid[d]),
                 .issue_component (issue_component[8*d +: 8]),
                 .bank_read_data  (issue_read_data[64*data_bank[2*d +: 2] +: 64]),
@@ -220,7 +245,7 @@ module hpcd_part #(
         .DECODERS (DECODERS)
     ) u_flip (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (reset_n),
         .active                (active),
         .advance               (advance),
         .late                  (late),
@@ -267,9 +292,9 @@ module hpcd_part #(
     // bit and anchor planes
     plane_store u_planes (
         .clk               (clk),
-        .rst_n             (rst_n),
-        .ld_valid          (ld_valid),
-        .ld_sof            (ld_sof),
+        .rst_n             (reset_n),
+        .ld_valid          (load_valid),
+        .ld_sof            (load_sof),
         .row_data          (row_data),
         .status            (status),
         .bit_enable        (bit_enable),
@@ -294,7 +319,7 @@ module hpcd_part #(
     integer i;
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_n) begin
             if (bit_enable || anchor_enable)
                 assert (active && frame_cycle >= 11'd289 && frame_cycle < 11'd1020)
                     else $error("flip unit plane access in frame cycle %0d", frame_cycle);

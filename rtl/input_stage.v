@@ -95,14 +95,15 @@ module input_stage (
     end
 
     // distributor, then three stages toward the partitions
+    //
+    // ld_valid and ld_sof leave one stage earlier than ld_data, because each
+    // partition registers them once more at its boundary
     reg [3:0]   deal_valid;
     reg [3:0]   deal_sof;
     reg [127:0] deal_data;
     reg [3:0]   stage3_valid;
     reg [3:0]   stage3_sof;
     reg [127:0] stage3_data;
-    reg [3:0]   stage4_valid;
-    reg [3:0]   stage4_sof;
     reg [127:0] stage4_data;
 
     wire [3:0] partition_select = 4'b0001 << partition;
@@ -113,8 +114,6 @@ module input_stage (
             deal_sof <= 4'b0000;
             stage3_valid <= 4'b0000;
             stage3_sof <= 4'b0000;
-            stage4_valid <= 4'b0000;
-            stage4_sof <= 4'b0000;
             ld_valid <= 4'b0000;
             ld_sof <= 4'b0000;
         end else begin
@@ -122,10 +121,8 @@ module input_stage (
             deal_sof <= opening ? partition_select : 4'b0000;
             stage3_valid <= deal_valid;
             stage3_sof <= deal_sof;
-            stage4_valid <= stage3_valid;
-            stage4_sof <= stage3_sof;
-            ld_valid <= stage4_valid;
-            ld_sof <= stage4_sof;
+            ld_valid <= stage3_valid;
+            ld_sof <= stage3_sof;
         end
     end
 

@@ -1,7 +1,8 @@
 module reset_sync (
     input  wire clk,
     input  wire reset_n_in,
-    output wire reset_n_out
+    output wire reset_n_out,
+    output wire reset_n_early
 );
 
     reg meta_n;
@@ -28,5 +29,8 @@ module reset_sync (
     end
 
     assign reset_n_out = out_n;
+
+    // one cycle ahead, for logic that registers the reset once more
+    assign reset_n_early = hold_n;
 
 endmodule
