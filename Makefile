@@ -3,14 +3,15 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: test bench bench-top bench-part mutants mutants-top mutants-part ci-check ci-early signoff clean
+.PHONY: test bench bench-top bench-part coverage coverage-top coverage-part mutants mutants-top mutants-part \
+    ci-check ci-early signoff clean
 
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include flow/flow.mk
 
 # the checks CI runs on every landing
-test: bench mutants ci-check ci-early
+test: bench coverage mutants ci-check ci-early
 
 bench: bench-top bench-part
 
@@ -19,6 +20,14 @@ bench-top:
 
 bench-part:
 	signoff run signoff/hpcd_part.toml --only lock,design,bench --out build/signoff/bench_hpcd_part
+
+coverage: coverage-top coverage-part
+
+coverage-top:
+	signoff run signoff/hpcd.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_hpcd
+
+coverage-part:
+	signoff run signoff/hpcd_part.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_hpcd_part
 
 mutants: mutants-top mutants-part
 

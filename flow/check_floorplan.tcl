@@ -343,7 +343,42 @@ section macro_placement {
             error "output buffer macro [$inst getName] is not in the hub"
         }
     }
-    return "P0 to P2 in the south arm, P3 above P2, output buffer in the hub"
+    lassign [box [$block findInst u_part0]] strip_right
+    set held 0
+    foreach term [signal_terms] {
+        if {![string match out_* [$term getName]]} continue
+        set cells {}
+        foreach iterm [[$term getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set cells [list [$iterm getInst]]
+            }
+        }
+        while {[llength $cells] && ![[[lindex $cells end] getMaster] isSequential]} {
+            set inputs {}
+            foreach iterm [[lindex $cells end] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} break
+            set source {}
+            foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set source [$iterm getInst]
+                }
+            }
+            if {$source eq "" || [string match TIE* [[$source getMaster] getName]]} break
+            lappend cells $source
+        }
+        foreach inst $cells {
+            lassign [box $inst] x0 y0 x1 y1
+            if {$x1 > $strip_right || $y1 > $corner_y} {
+                error "[$inst getName], behind [$term getName], lies outside the output strip"
+            }
+        }
+        incr held
+    }
+    format "P0 to P2 in the south arm, P3 above P2, output buffer in the hub, %d framer pins driven from the strip" $held
 }
 
 section placement_report {

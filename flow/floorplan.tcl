@@ -10,10 +10,6 @@ check_constraints
 
 source flow/$design/floorplan.tcl
 check_pins
-
-# taps and end caps, rows cut clear of the macro rings
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
 check_macros
 
 save_stage 2_1_floorplan

@@ -124,3 +124,58 @@ set ring [concat ring_clk ring_rst_n ring_in_valid ring_in_sop [bus ring_in_data
     ring_out_valid ring_out_sop [bus ring_out_data 0 15] scan_en [bus scan_in 0 3] [bus scan_out 0 3]]
 place_row $ring M5 [expr {($hub_left + $hub_right - $pitch * ([llength $ring] - 1)) / 2}] \
     [expr {$die_height - 0.096}] $pitch 0
+
+# taps and end caps, rows cut clear of the macro rings
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# output strip
+# The cell that drives each framer pin, and the register behind an inverter
+# or buffer that drives one, are fixed in the strip in the free row nearest
+# the pin, so that the 470 ps output budget is not spent crossing the south
+# arm. A placement fence this sparse made the global placer diverge. This
+# comes after the taps, since rows that hold a fixed cell are not cut.
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+set row_orient {}
+foreach row [[ord::get_db_block] getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set strip_right [expr {$strip_width - $macro_halo}]
+set taken {}
+foreach pin $framer {
+    set term [[ord::get_db_block] findBTerm $pin]
+    set chain [list [driver_of [$term getNet]]]
+    set inputs {}
+    foreach iterm [[lindex $chain 0] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] == 1} {
+        set source [driver_of [[lindex $inputs 0] getNet]]
+        if {[[$source getMaster] isSequential]} {
+            lappend chain $source
+        }
+    }
+    set row [expr {int(([microns [[$term getBBox] yCenter]] - $margin) / 0.27)}]
+    while {[dict exists $taken $row]} {
+        incr row
+    }
+    dict set taken $row 1
+    set y [expr {round(($margin + $row * 0.27) * 1000)}]
+    set x [expr {round($strip_right * 1000)}]
+    foreach inst $chain {
+        set x [expr {$x - [[$inst getMaster] getWidth] - 216}]
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+}

@@ -134,3 +134,7 @@ foreach pin $order {
         -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
     incr index
 }
+
+# taps and end caps, rows cut clear of the macro rings
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
