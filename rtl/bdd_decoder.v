@@ -1,8 +1,9 @@
 module bdd_decoder (
     input  wire        clk,
-    input  wire        capture_clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        first_cycle,
+    input  wire        advance,
     input  wire        issue_valid,
     input  wire [7:0]  issue_component,
     input  wire [63:0] bank_read_data,
@@ -47,8 +48,35 @@ module bdd_decoder (
 
     assign read_word = first_cycle ? bank_read_data[60:0] : capture_word;
 
-    // capture_clk runs in the first cycle of a slot time and clk at its
-    // end, so neither needs an enable on its registers
+    // stage clocks
+    // The stages load only at the end of a slot time and the read capture
+    // only in its first cycle, so they take gated clocks instead of load
+    // enables. Each stage has a gate of its own, because advance settles
+    // late behind the anchor read, and a gate that drives a small tree sees
+    // a clock close to that of the registers it is launched from.
+    wire       stage_enable = advance | ~rst_n;
+    wire [6:0] stage_clk;
+    wire       capture_clk;
+
+    genvar s;
+    generate
+        for (s = 0; s < 7; s = s + 1) begin : stage_gates
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage_enable),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk[s])
+            );
+        end
+    endgenerate
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (first_cycle | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
     always @(posedge capture_clk) begin
         if (!rst_n)
             capture_word <= 61'd0;
@@ -56,7 +84,7 @@ module bdd_decoder (
             capture_word <= bank_read_data[60:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[0]) begin
         if (!rst_n) begin
             r_valid <= 1'b0;
             r_component <= 8'd0;
@@ -87,7 +115,7 @@ module bdd_decoder (
     reg              d1_word_zero;
     reg [BUNDLE-1:0] d1_bundle;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[1]) begin
         if (!rst_n) begin
             d1_valid <= 1'b0;
             d1_s1 <= 8'd0;
@@ -134,7 +162,7 @@ module bdd_decoder (
     reg              d2_word_zero;
     reg [BUNDLE-1:0] d2_bundle;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[2]) begin
         if (!rst_n) begin
             d2_valid <= 1'b0;
             d2_log_s1 <= 8'd0;
@@ -233,7 +261,7 @@ module bdd_decoder (
     reg              d3_word_zero;
     reg [BUNDLE-1:0] d3_bundle;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[3]) begin
         if (!rst_n) begin
             d3_valid <= 1'b0;
             d3_root_index <= 8'd0;
@@ -300,7 +328,7 @@ module bdd_decoder (
     reg              d4_parity;
     reg [BUNDLE-1:0] d4_bundle;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[4]) begin
         if (!rst_n) begin
             d4_valid <= 1'b0;
             d4_w0 <= 8'd0;
@@ -390,7 +418,7 @@ module bdd_decoder (
     reg [1:0]        d5_outcome;
     reg [BUNDLE-1:0] d5_bundle;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[5]) begin
         if (!rst_n) begin
             d5_valid <= 1'b0;
             d5_position_0 <= 8'd0;
@@ -569,7 +597,7 @@ module bdd_decoder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[6]) begin
         if (!rst_n) begin
             valid <= 1'b0;
             component <= 8'd0;
@@ -623,7 +651,7 @@ module bdd_decoder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n & r_valid) begin
+        if (rst_n & advance & r_valid) begin
             assert (read_word[59:57] <= 3'd4) else $error("log count above 4 in the word of component %0d", r_component);
         end
         if (rst_n & valid) begin

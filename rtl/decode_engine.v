@@ -161,23 +161,30 @@ module decode_engine #(
 
     wire more_groups = |group_flags;
 
-    // The snapshot has its own clock gate to keep advance off 256 enables.
+    // The snapshot takes gated clocks to keep advance off 256 enables, with
+    // one gate for each quarter so that each drives a small tree.
     wire search_advance = advance & (kind != KIND_DRAIN);
-    wire remaining_clk;
+    wire [3:0] remaining_clk;
+    wire [255:0] remaining_next = search_source & ~chosen_bits;
 
-    clock_gate u_remaining_gate (
-        .clk         (clk),
-        .enable      (search_advance | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (remaining_clk)
-    );
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : remaining_quarters
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (search_advance | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (remaining_clk[q])
+            );
 
-    always @(posedge remaining_clk) begin
-        if (!rst_n)
-            remaining <= 256'd0;
-        else
-            remaining <= search_source & ~chosen_bits;
-    end
+            always @(posedge remaining_clk[q]) begin
+                if (!rst_n)
+                    remaining[64*q +: 64] <= 64'd0;
+                else
+                    remaining[64*q +: 64] <= remaining_next[64*q +: 64];
+            end
+        end
+    endgenerate
 
     // pass and slot sequencing
     always @(posedge clk) begin

@@ -168,35 +168,16 @@ module hpcd_part #(
         .pending              (pending)
     );
 
-    // decoder clocks
-    // The decoder stages load only at the end of a slot time and the read
-    // capture only in its first cycle. Gating their clocks keeps advance,
-    // which settles late behind the anchor read, off some 2,800 enables.
-    wire decoder_clk;
-    wire capture_clk;
-
-    clock_gate u_decoder_gate (
-        .clk         (clk),
-        .enable      (advance | ~reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (decoder_clk)
-    );
-
-    clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (first_cycle | ~reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
-
+    // decoders
     genvar d;
     generate
         for (d = 0; d < DECODERS; d = d + 1) begin : decoders
             bdd_decoder u_decoder (
-                .clk             (decoder_clk),
-                .capture_clk     (capture_clk),
+                .clk             (clk),
                 .rst_n           (reset_n),
+                .scan_en         (scan_en),
                 .first_cycle     (first_cycle),
+                .advance         (advance),
                 .issue_valid     (issue_valid[d]),
                 .issue_component (issue_component[8*d +: 8]),
                 .bank_read_data  (issue_read_data[64*data_bank[2*d +: 2] +: 64]),
