@@ -301,7 +301,9 @@ section macro_placement {
         foreach pair {x y} {
             lassign [dict get $pairs $pair lower] lx0 ly0 lx1 ly1
             lassign [dict get $pairs $pair upper] ux0 uy0 ux1 uy1
-            if {abs($lx0 - $ux0) > 1e-3 || $uy0 < $ly1 || $uy0 - $ly1 > 2 * $macro_halo + 0.01} {
+            # the gap holds both halos plus less than one 2.16 um placement step
+            set gap [expr {$uy0 - $ly1}]
+            if {abs($lx0 - $ux0) > 1e-3 || $gap < 2 * $macro_halo - 0.01 || $gap > 2 * $macro_halo + 2.16 - 0.01} {
                 error "the halves of pair $pair are not stacked together"
             }
         }

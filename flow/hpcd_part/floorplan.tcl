@@ -70,10 +70,13 @@ set stack_height [expr {2 * $plane_height + 2 * $macro_halo}]
 set stack_bottom [expr {$core_bottom + ($core_height - $stack_height) / 2}]
 set pair_x_left [expr {$core_left + $macro_halo}]
 set pair_y_left [expr {$core_right - $macro_halo - $plane_width}]
+# The upper half goes on the first 2.16 um step clear of both halos above the
+# snapped lower half, so the gap never falls below the halos.
+set upper_offset [expr {ceil(($plane_height + 2 * $macro_halo) / 2.16 - 1e-6) * 2.16}]
 foreach {pair left orientation} [list x $pair_x_left MY y $pair_y_left R0] {
-    place_at [dict get $pairs $pair lower] $left $stack_bottom $orientation
-    place_at [dict get $pairs $pair upper] $left \
-        [expr {$stack_bottom + $plane_height + 2 * $macro_halo}] $orientation
+    set lower_y [snap $stack_bottom 2.16]
+    place_at [dict get $pairs $pair lower] $left $lower_y $orientation
+    place_at [dict get $pairs $pair upper] $left [expr {$lower_y + $upper_offset}] $orientation
 }
 
 # syndrome banks along the south edge in bank order, pins towards the centre line
