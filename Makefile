@@ -9,6 +9,8 @@ SIGNOFF_CORES ?= 4
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include flow/flow.mk
+-include flow/checks/checks.mk
+-include tests/scan/scan.mk
 
 # the checks CI runs on every landing
 test: bench coverage mutants ci-check ci-early

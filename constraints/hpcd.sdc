@@ -108,3 +108,9 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_edge -max 470 $scan_outputs
     set_output_delay {*}$core_edge -min 0 $scan_outputs
 }
+if {$mode eq "flow"} {
+    # scan_en changes only between shift and capture, and shift times it
+    # against the 10 ns clock, so the flow gives its paths the shift budget
+    # instead of one functional cycle; sign-off fixes it in both modes
+    set_max_delay -from [get_ports scan_en] [expr {10000 - 2500}]
+}

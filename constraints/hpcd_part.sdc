@@ -52,3 +52,10 @@ set_input_delay {*}$clock_edge -min 0 $inputs
 set outputs [get_ports {ul_valid ul_sof ul_data[*] ul_status[*] scan_out[*]}]
 set_output_delay {*}$clock_edge -max [expr {0.5 * $period}] $outputs
 set_output_delay {*}$clock_edge -min 0 $outputs
+
+if {$mode eq "flow"} {
+    # scan_en changes only between shift and capture, and shift times it
+    # against the 10 ns clock, so the flow gives its paths the shift budget
+    # instead of one functional cycle; sign-off fixes it in both modes
+    set_max_delay -from [get_ports scan_en] [expr {0.6 * 10000}]
+}

@@ -520,6 +520,22 @@ The modes are func and shift. In shift, ``scan_en`` is 1, both clocks run at
 and FF with 5% OCV on cells and nets, and 10% on the SRAMs, which have only a
 typical view.
 
+Scan
+~~~~
+
+Every flip-flop is a scan flop (SDFH) except the two asynchronously reset
+stages of each reset synchronizer and both stages of each two-flop
+synchronizer, which stay plain. Flops are swapped for their scan versions
+before the floorplan, so the 52% utilization counts them, and are stitched by
+location after global placement. Each level has four chains, from
+``scan_in[i]`` to ``scan_out[i]``, ordered in a serpentine of columns within
+each clock domain and cut into four equal runs. SDFH has only a QN output, so
+a chain inverts at every flop. At the top, chain i passes through chain i of
+P0 to P3 in turn. The ``ring_clk`` flops lead chain 0 and are followed by a
+lockup latch (DLLx1) before the ``clk`` flops. ``scan_out`` is gated with
+``scan_en`` and reads 0 in functional mode. In shift, ``clk`` and
+``ring_clk`` come from one tester clock and are in phase.
+
 Ports
 -----
 

@@ -8,6 +8,9 @@ set_flow_settings
 read_constraints
 check_constraints
 
+# scan flops before the core is sized and the framer registers are fixed
+source flow/scan_swap.tcl
+
 source flow/$design/floorplan.tcl
 check_pins
 check_macros

@@ -5,6 +5,7 @@
 BUILD_DIR ?= build
 THREADS ?= 4
 PLACE_TIMING_DRIVEN ?= 1
+PLACE_REPAIR_TIMING ?= 1
 PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
@@ -19,7 +20,8 @@ COMMON := flow/common.tcl flow/platform.tcl $(PLATFORM_STAMP)
 PART_COMMON := $(COMMON) flow/hpcd_part/setup.tcl constraints/hpcd_part.sdc
 TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
-.PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place top-global-place part-lef part-lib \
+.PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place part-cts part-grt part-route part-final \
+    part-views top-global-place part-lef part-lib \
     part-check part-image top-synth top-floorplan top-pdn top-place top-check top-image \
     flow-place flow-check
 
@@ -36,7 +38,7 @@ part-synth: platform
 
 part-floorplan: part-synth
 	@$(STAGE) $(PART)/2_1_floorplan.stamp $(PART)/logs/2_1_floorplan.log \
-	    $(PART_COMMON) $(PART)/1_synth.stamp flow/floorplan.tcl flow/hpcd_part/floorplan.tcl -- \
+	    $(PART_COMMON) $(PART)/1_synth.stamp flow/floorplan.tcl flow/scan_swap.tcl flow/hpcd_part/floorplan.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/floorplan.tcl
 
 part-pdn: part-floorplan
@@ -51,8 +53,43 @@ part-global-place: part-pdn
 
 part-place: part-global-place
 	@$(STAGE) $(PART)/3_place.stamp $(PART)/logs/3_place.log \
-	    $(PART_COMMON) $(PART)/3_1_global_place.stamp flow/place.tcl -- \
-	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/place.tcl
+	    $(PART_COMMON) $(PART)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) $(OPENROAD) flow/place.tcl
+
+part-cts: part-place
+	@$(STAGE) $(PART)/4_cts.stamp $(PART)/logs/4_cts.log \
+	    $(PART_COMMON) $(PART)/3_place.stamp flow/cts.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/cts.tcl
+
+part-grt: part-cts
+	@$(STAGE) $(PART)/5_1_grt.stamp $(PART)/logs/5_1_grt.log \
+	    $(PART_COMMON) $(PART)/4_cts.stamp flow/global_route.tcl flow/hpcd_part/route.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/global_route.tcl
+
+part-route: part-grt
+	@$(STAGE) $(PART)/5_2_route.stamp $(PART)/logs/5_2_route.log \
+	    $(PART_COMMON) $(PART)/5_1_grt.stamp flow/detail_route.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/detail_route.tcl
+
+part-final: part-route
+	@$(STAGE) $(PART)/6_final.stamp $(PART)/logs/6_final.log \
+	    $(PART_COMMON) $(PART)/5_2_route.stamp flow/finish.tcl flow/gds.py -- \
+	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/finish.tcl
+
+# hand-off views of the routed partition, one corner a session
+part-views: part-final
+	@$(STAGE) $(PART)/views/lef.stamp $(PART)/logs/views_lef.log \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/abstract.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/abstract.tcl
+	@$(STAGE) $(PART)/views/lib_slow.stamp $(PART)/logs/views_lib_slow.log \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part CORNER=slow VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
+	@$(STAGE) $(PART)/views/lib_fast.stamp $(PART)/logs/views_lib_fast.log \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part CORNER=fast VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
+	@$(STAGE) $(PART)/views/lib_typical.stamp $(PART)/logs/views_lib_typical.log \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part CORNER=typical VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
 
 # partition views for the top: LEF from the floorplan, timing from placement
 part-lef: part-pdn
@@ -85,7 +122,7 @@ top-synth: platform
 top-floorplan: top-synth part-lef part-lib
 	@$(STAGE) $(TOP)/2_1_floorplan.stamp $(TOP)/logs/2_1_floorplan.log \
 	    $(TOP_COMMON) $(TOP)/1_synth.stamp $(PART)/lef.stamp $(PART)/lib_ss.stamp $(PART)/lib_ff.stamp \
-	    flow/floorplan.tcl flow/hpcd/floorplan.tcl -- \
+	    flow/floorplan.tcl flow/scan_swap.tcl flow/hpcd/floorplan.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/floorplan.tcl
 
 top-pdn: top-floorplan
@@ -100,7 +137,7 @@ top-global-place: top-pdn
 
 top-place: top-global-place
 	@$(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
-	    $(TOP_COMMON) $(TOP)/3_1_global_place.stamp flow/place.tcl -- \
+	    $(TOP_COMMON) $(TOP)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/place.tcl
 
 top-check: top-place

@@ -3,13 +3,26 @@ source flow/common.tcl
 # One corner a session, since with several loaded every view takes the slow
 # clock-to-output.
 set corner $::env(CORNER)
-read_db $build_dir/3_place.odb
+set process [dict get {ss SS ff FF slow SS fast FF typical TT} $corner]
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
+file mkdir $view_dir
+
+read_db $build_dir/$source.odb
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1140
-foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
+foreach lib [concat [cell_libs $process] $macro_libs] {
     read_liberty $lib
 }
 set_flow_settings
+
+# the routed block brings its tree and its extracted parasitics
+set spef $build_dir/$source.spef
+set routed [file exists $spef]
+if {$routed} {
+    read_spef $spef
+    set ::clock_tree_built 1
+}
 
 # The SDC is read without its driving cells. write_timing_model would count
 # the clock port's driver into every arc, and before the tree that driver
@@ -24,10 +37,12 @@ rename sdc_set_driving_cell set_driving_cell
 # flops unbuffered. A tree is built in this session alone, so that the model
 # carries a plausible insertion delay. It is an estimate until the views come
 # from the routed block.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+if {!$routed} {
+    set_wire_rc -clock -layer M5
+    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_latency
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib

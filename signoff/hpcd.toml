@@ -1,4 +1,4 @@
-include = "signoff/hpcd.limits.toml"
+include = ["signoff/hpcd.limits.toml", "signoff/hpcd.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,49 @@
+# These read the final results as they stand, without running the flow,
+# and fail when one is missing.
+
+BUILD_DIR ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR)
+CHECK_OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: check-slvt check-ir flat-timing top-bumps
+
+# SLVT share of the standard cells at each level
+SLVT_DBS ?= $(BUILD_DIR)/hpcd_part/6_final.odb $(BUILD_DIR)/hpcd/6_final.odb
+
+check-slvt:
+	env $(CHECK_ENV) LEVEL_DBS="$(SLVT_DBS)" OUTPUT_FILE=$(CHECK_DIR)/slvt.txt \
+	    $(CHECK_OPENROAD) flow/checks/slvt.tcl
+
+# static drop of partition and top added per rail, from sign-off's reports
+IR_REPORTS ?= $(BUILD_DIR)/signoff/hpcd_part/report.json $(BUILD_DIR)/signoff/hpcd/report.json
+
+check-ir:
+	tclsh flow/checks/ir_drop.tcl $(IR_REPORTS) $(CHECK_DIR)/ir_drop.txt
+
+# flat setup and hold, one sta session for each mode and corner
+# FLAT_SPEF names a level's parasitics from its stem and the corner.
+FLAT_TOP ?= $(BUILD_DIR)/hpcd/6_final
+FLAT_PART ?= $(BUILD_DIR)/hpcd_part/6_final
+FLAT_SPEF ?= $(1)_$(2).spef
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_TARGETS := $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: $(FLAT_TARGETS)
+
+$(FLAT_TARGETS): flat-timing-%:
+	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    TOP_NETLIST=$(FLAT_TOP).v TOP_SPEF=$(call FLAT_SPEF,$(FLAT_TOP),$(word 2,$(subst _, ,$*))) \
+	    PART_NETLIST=$(FLAT_PART).v PART_SPEF=$(call FLAT_SPEF,$(FLAT_PART),$(word 2,$(subst _, ,$*))) \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/checks/flat_timing.tcl
+
+flat-timing: $(FLAT_TARGETS)
+	tclsh flow/checks/flat_summary.tcl $(CHECK_DIR) $(FLAT_SESSIONS)
+
+# supply bumps of the top, from its power grid
+BUMPS_DB ?= $(BUILD_DIR)/hpcd/2_2_pdn.odb
+
+top-bumps:
+	env $(CHECK_ENV) LEVEL=hpcd DB=$(BUMPS_DB) BUMPS_FILE=signoff/hpcd.bumps.toml \
+	    $(CHECK_OPENROAD) flow/hpcd/bumps.tcl
