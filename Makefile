@@ -49,9 +49,22 @@ ci-early: part-place top-synth
 	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v
 
 # every level through the flow as far as it goes, then the whole sign-off
-signoff: flow-place flow-check
-	signoff run signoff/hpcd_part.toml
-	signoff run signoff/hpcd.toml
+# and the project's own checks; every step runs, and any failure fails the target
+SIGNOFF_STEPS := \
+    "signoff run signoff/hpcd_part.toml -j $(SIGNOFF_CORES)" \
+    "signoff run signoff/hpcd.toml -j $(SIGNOFF_CORES)" \
+    "$(MAKE) check-slvt" "$(MAKE) check-ir" "$(MAKE) flat-timing THREADS=1" \
+    "$(MAKE) scan-shift" "$(MAKE) four-state"
+
+signoff:
+	failed=0; \
+	$(MAKE) part-views part-check || failed=1; \
+	$(MAKE) top-grt top-check || failed=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    $$step || { echo "failed: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/*

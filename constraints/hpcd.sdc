@@ -113,4 +113,7 @@ if {$mode eq "flow"} {
     # against the 10 ns clock, so the flow gives its paths the shift budget
     # instead of one functional cycle; sign-off fixes it in both modes
     set_max_delay -from [get_ports scan_en] [expr {10000 - 2500}]
+    # the chain ends likewise carry only shift data
+    set_max_delay -from [get_ports {scan_in[*]}] [expr {10000 - 2500}]
+    set_max_delay -to [get_ports {scan_out[*]}] [expr {10000 - 2500}]
 }

@@ -6,6 +6,9 @@ BUILD_DIR ?= build
 THREADS ?= 4
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR_TIMING ?= 1
+# detailed routing holds about 20 GB at 8 threads on the partition, so it
+# has a thread count of its own
+ROUTE_THREADS ?= $(THREADS)
 PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
@@ -22,7 +25,7 @@ TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
 .PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place part-cts part-grt part-route part-final \
     part-views top-global-place part-lef part-lib \
-    part-check part-image top-synth top-floorplan top-pdn top-place top-check top-image \
+    part-check part-image top-synth top-floorplan top-pdn top-place top-cts top-grt top-check top-image \
     flow-place flow-check
 
 # platform copy without the withdrawn fakeram_256x128
@@ -69,7 +72,8 @@ part-grt: part-cts
 part-route: part-grt
 	@$(STAGE) $(PART)/5_2_route.stamp $(PART)/logs/5_2_route.log \
 	    $(PART_COMMON) $(PART)/5_1_grt.stamp flow/detail_route.tcl -- \
-	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/detail_route.tcl
+	    env $(SETTINGS) THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) LEVEL=hpcd_part \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
 part-final: part-route
 	@$(STAGE) $(PART)/6_final.stamp $(PART)/logs/6_final.log \
@@ -147,6 +151,16 @@ top-image: top-place
 	@$(STAGE) $(TOP)/image.stamp $(TOP)/logs/image.log \
 	    $(TOP_COMMON) $(TOP)/3_place.stamp flow/image.tcl flow/image.py -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/image.tcl
+
+top-cts: top-place
+	@$(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \
+	    $(TOP_COMMON) $(TOP)/3_place.stamp flow/cts.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/cts.tcl
+
+top-grt: top-cts
+	@$(STAGE) $(TOP)/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
+	    $(TOP_COMMON) $(TOP)/4_cts.stamp flow/global_route.tcl flow/hpcd/route.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/global_route.tcl
 
 flow-place: part-place top-place
 flow-check: part-check top-check
