@@ -360,12 +360,12 @@ def long_backtracks(result, size):
     return rows
 
 
-def long_backtrack(completer, rng, second_commit):
+def long_backtrack(completer, rng, second_commit, parity):
     # owner miscorrects three bits in three rows, and the crossing of one holds seven errors, so it proposes
     # that anchored bit once its own crossings have fixed them. With second_commit, one real error of the owner
     # is fixed by its crossing in pass 1 while six other crossings fail, so the owner commits that bit again
     # in pass 2 and its log holds four entries at the backtrack.
-    owner = rng.randrange(0, 12)
+    owner = 2 * rng.randrange(0, 6) + parity
     word = completer.weight_eight(rng, owner, (), lambda p: 16 < p < 250 - owner)
     upper = [p for p in word if p >= 128]
     if len(upper) < 3:
@@ -405,11 +405,12 @@ def long_backtrack(completer, rng, second_commit):
     return errors, owner, f"component {owner} logs {kind} flips in {kind} rows, then {target} backtracks it"
 
 
-def search_long_backtrack(completer, rng, second_commit, limit=4000):
+def search_long_backtrack(completer, rng, second_commit, parity, limit=4000):
+    # parity picks the decoder of the owner, component c goes to decoder c % 2
     size = 4 if second_commit else 3
     for _ in range(limit):
         try:
-            built = long_backtrack(completer, rng, second_commit)
+            built = long_backtrack(completer, rng, second_commit, parity)
         except RuntimeError:
             continue
         if built is None:

@@ -14,6 +14,7 @@ FIRST_INPUT = 20
 TAIL = 40
 GUARD = hpcd_model.CONFIG_GUARD
 WORKLOAD_RATE = 1.5e-3
+PARTITIONS = 4
 
 
 class Run:
@@ -56,6 +57,14 @@ class Run:
         self.end = max(self.end, start + LATENCY + frame.OUTPUT_WORDS)
         self.notes.append(f"frame at cycle {start}: {note or f'{len(errors)} bit errors'}")
         return start + SLOT_CYCLES
+
+    def spread(self, start, errors, note, test=None):
+        # frames are dealt round robin, so four copies in a row reach every partition
+        for copy in range(PARTITIONS):
+            if test is not None:
+                self.check(start, test)
+            start = self.frame(start, errors, note=f"{note}, copy {copy + 1} of {PARTITIONS}")
+        return start
 
     def check(self, start, test):
         # test takes the decode of the frame at start and returns lines for info.txt, or raises
@@ -204,61 +213,64 @@ def errors_high(completer):
         start = run.frame(start, random_errors(rng, rate), note=f"bit error rate {rate}")
     errors, _ = search(rng, lambda r: triple(r, completer, r.randrange(0, 60), r.randrange(61, 90),
                                              r.randrange(91, 120)), ("backtrack", "veto_anchors"))
-    start = run.frame(start, errors | random_errors(rng, 5e-4), note="miscorrection of two anchored bits")
+    start = run.spread(start, errors | random_errors(rng, 5e-4), "miscorrection of two anchored bits")
     errors, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
-    start = run.frame(start, errors | random_errors(rng, 1e-3), note="twin miscorrection and rate 1e-3")
+    start = run.spread(start, errors | random_errors(rng, 1e-3), "twin miscorrection and rate 1e-3")
     start = run.frame(start, random_errors(rng, 2e-2), note="bit error rate 2e-2")
     return run
 
 
 def anchors(completer):
-    run = Run("anchors", 104, "Directed frames for the flip unit: anchor set, vetoes by two anchors and by the log "
-                              "limit, backtrack, stale drops, three bits in one plane half, two proposals on one "
-                              "plane word, updates 37, 41, 37 of bank 1, reads of a lazily cleared anchor half, the pure "
-                              "cube branch of the cubic on both decoders, three flips of component 255, and "
-                              "backtracks of logs with three and four entries in distinct rows.")
+    run = Run("anchors", 104, "Directed frames for the flip unit, each sent to all four partitions: anchor set, "
+                              "vetoes by two anchors and by the log limit on both decoders, backtrack, stale drops, "
+                              "three bits in one plane half, two proposals on one plane word, updates 37, 41, 37 of "
+                              "bank 1, reads of a lazily cleared anchor half, the pure cube branch of the cubic on "
+                              "both decoders, three flips of component 255, and backtracks of logs with three and "
+                              "four entries in distinct rows, four on both decoders.")
     rng = run.rng
 
-    # frames 0 to 3 fill the plane pairs that frames 4 to 7 take as anchor pairs
+    # frames 0 to 3 carry one payload, so every partition holds its ones when frames 4 to 7 read
+    # their anchor pairs
     start = FIRST_INPUT
     first_beats = run.payload_beats()
-    start = run.frame(start, random_errors(rng, 1e-3), beats=first_beats)
-    for _ in range(3):
-        start = run.frame(start, random_errors(rng, 1e-3))
+    for _ in range(PARTITIONS):
+        start = run.frame(start, random_errors(rng, 1e-3), beats=first_beats)
 
-    # frame 4 reads row 130 lower half after frame 0 left ones there
+    # frames 4 to 7 read row 130 lower half after frames 0 to 3 left ones there
     lane = next(lane for lane in range(1, 64) if (first_beats[130] >> lane) & 1)
     errors = three_in_half() | channel.component_errors(130, (lane + 1,))
-    start = run.frame(start, errors, note=f"component 0 flips 130, 140, 150; component 130 position {lane + 1} "
-                                          "meets a clear lower half of row 130")
-    start = run.frame(start, same_plane_word(), note="components 4 and 5 flip row 204 lanes 54 and 55")
-    start = run.frame(start, bank_sequence(), note="components 33 and 34 update 37, 41, 37 in bank 1")
-    start = run.frame(start, five_flips(rng, completer), note="component 10 commits three flips, then two more are vetoed")
+    start = run.spread(start, errors, f"component 0 flips 130, 140, 150; component 130 position {lane + 1} "
+                                      "meets a clear lower half of row 130")
+    start = run.spread(start, same_plane_word(), "components 4 and 5 flip row 204 lanes 54 and 55")
+    start = run.spread(start, bank_sequence(), "components 33 and 34 update 37, 41, 37 in bank 1")
+    for component in (10, 11, 13):
+        start = run.spread(start, five_flips(rng, completer, component),
+                           f"component {component} commits three flips, then two more are vetoed")
     errors, _ = search(rng, lambda r: triple(r, completer, r.randrange(0, 40), r.randrange(41, 80),
                                              r.randrange(81, 120)), ("backtrack", "veto_anchors"))
-    start = run.frame(start, errors, note="one component miscorrects two bits that become anchors")
+    start = run.spread(start, errors, "one component miscorrects two bits that become anchors")
     errors, _ = search(rng, lambda r: twin(r, completer, r.randrange(0, 60), r.randrange(61, 120)), ("backtrack",))
-    start = run.frame(start, errors, note="two components miscorrect through their shared bit")
+    start = run.spread(start, errors, "two components miscorrect through their shared bit")
 
     # pure cube branch of the cubic on both decoders
     for plan in (((1, 3), (2, 3), (5, 4), (6, 5)), ((9, 3), (10, 3), (13, 5), (14, 4))):
         errors, cases = directed.pure_cube_frame(rng, plan)
-        run.check(start, lambda result, cases=cases: directed.check_pure_cube(result, cases))
-        start = run.frame(start, errors, note="E = 0 in the first decode of components "
-                                              + ", ".join(str(component) for component, _ in plan))
+        start = run.spread(start, errors, "E = 0 in the first decode of components "
+                           + ", ".join(str(component) for component, _ in plan),
+                           lambda result, cases=cases: directed.check_pure_cube(result, cases))
 
     # component 255 locates three flips in lane 127, and an odd component proposes its parity bit
     owners, odd = (100, 111, 130), 7
-    run.check(start, lambda result: directed.check_last_component(result, owners, odd))
-    start = run.frame(start, directed.last_component_frame(rng, owners, odd),
-                      note="component 255 flips three bits, component 7 flips two and its parity bit")
+    start = run.spread(start, directed.last_component_frame(rng, owners, odd),
+                       "component 255 flips three bits, component 7 flips two and its parity bit",
+                       lambda result: directed.check_last_component(result, owners, odd))
 
-    # backtracks of logs with three and four entries in distinct rows
-    for second_commit in (False, True):
-        errors, owner, note = directed.search_long_backtrack(completer, rng, second_commit)
+    # backtracks of logs with three and four entries in distinct rows, the four-entry log on both decoders
+    for second_commit, parity in ((False, 0), (True, 0), (True, 1)):
+        errors, owner, note = directed.search_long_backtrack(completer, rng, second_commit, parity)
         size = 4 if second_commit else 3
-        run.check(start, lambda result, owner=owner, size=size: directed.check_long_backtrack(result, owner, size))
-        start = run.frame(start, errors, note=note)
+        start = run.spread(start, errors, note,
+                           lambda result, owner=owner, size=size: directed.check_long_backtrack(result, owner, size))
     return run
 
 
@@ -284,14 +296,21 @@ def format_errors():
 
 
 def core_reset():
-    run = Run("core_reset", 106, "rst_n alone in mid-traffic. The burst of frame 0 stops, frames in flight are lost, "
-                                 "and a frame opens in the first cycle after the reset ends. Counters and frame "
-                                 "numbers restart.")
+    run = Run("core_reset", 106, "rst_n alone in mid-traffic, four times. Each reset falls 105 cycles into the load "
+                                 "of a partition that is also unloading, while the partition before it decodes, so "
+                                 "that every partition is reset once in mid-load and mid-unload and once with its "
+                                 "flip unit busy. Frames in flight are lost, a frame opens in the first cycle after "
+                                 "each reset ends, and counters and frame numbers restart.")
     rng = run.rng
     start = FIRST_INPUT
-    for _ in range(6):
-        start = run.frame(start, random_errors(rng, 1e-3))
-    start = run.core_reset(FIRST_INPUT + LATENCY + 70)
+
+    # after count frames from a reset, frame count - 1 loads and frame count - 5 unloads in partition
+    # (count - 1) mod 4, and frame count - 2 decodes in the partition before it
+    for count in (6, 7, 8, 5):
+        first = start
+        for _ in range(count):
+            start = run.frame(start, random_errors(rng, 1e-3))
+        start = run.core_reset(first + SLOT_CYCLES * (count - 1) + 105)
     for _ in range(6):
         start = run.frame(start, random_errors(rng, 1e-3))
     return run
@@ -373,14 +392,15 @@ def passes(completer):
         start = run.frame(start, slow, note=f"five-flip pattern, {label}")
         start = run.frame(start, slower, note=f"twin pattern, {label}")
 
-    # five components that fail every pass, with 15 clamped to the limit and then with 4 written
-    stuck = directed.clique((20, 21, 22, 23, 24))
+    # five components that fail every pass, with 15 clamped to the limit and then with 4 written. Components
+    # 16 to 19 fill the low end of one group of the nonzero count, so its running sum reaches 4.
+    stuck = directed.clique((16, 17, 18, 19, 20))
     for value in (None, 4):
         if value is not None:
             run.config(start - SLOT_CYCLES + GUARD, value)
             start = start - SLOT_CYCLES + 2 * GUARD
-        run.check(start, lambda result: pass_limit(result, 4))
-        start = run.frame(start, stuck, note=f"components 20 to 24 share an error in every pair, max_passes {value or 15}")
+        start = run.spread(start, stuck, f"components 16 to 20 share an error in every pair, max_passes {value or 15}",
+                           lambda result: pass_limit(result, 4))
 
     # a pass that starts in cycle 1004 is cut off in its snapshot slot time, which still counts the pass
     errors = snapshot_cutoff(random.Random(1104))
@@ -440,7 +460,7 @@ def cutoff_cases(completer):
                 break
         else:
             raise RuntimeError(f"no frame found: {note}")
-        start = run.frame(start, errors, note=note)
+        start = run.spread(start, errors, note)
     start = run.frame(start, random_errors(rng, 3e-3))
     return run
 
@@ -452,15 +472,15 @@ def hazards(completer):
                               "committed again later, and issue reads while commits read the same bank.")
     rng = run.rng
     errors, note = directed.stale_in_slot()
-    start = run.frame(FIRST_INPUT, errors, note=note)
+    start = run.spread(FIRST_INPUT, errors, note)
     for same_slot in (True, False):
         errors, note = directed.search(rng, lambda r: directed.backtrack_in_flight(completer, r, same_slot),
                                        ("h2_in_flight", "h2_veto"))
-        start = run.frame(start, errors, note=note)
+        start = run.spread(start, errors, note)
     for upper in (True, False):
         errors, note = directed.search(rng, lambda r: directed.merged_anchor_clear(completer, r, upper),
                                        ("h3_merge", "h3_commit"))
-        start = run.frame(start, errors, note=note)
+        start = run.spread(start, errors, note)
     for _ in range(2):
         start = run.frame(start, random_errors(rng, WORKLOAD_RATE), note=f"bit error rate {WORKLOAD_RATE}")
     run.report = directed.report
