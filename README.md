@@ -12,50 +12,58 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Placed partition](runs/hpcd_part_place.png)
 
-The picture is the placed partition of run part-place-2 (DECODERS = 4): plane
-pairs on the west and east edges, syndrome banks along the south edge, all
-signal pins on the north edge.
+The picture is the placed partition of run part-place-6: plane pairs on the
+west and east edges, syndrome banks along the south edge, all signal pins on
+the north edge. `runs/hpcd_place.png` shows the placed top.
 
-**The design is not signed off.** It has reached placement at the partition
-level and synthesis at the top. Clock tree, routing, GDS and the whole
-`signoff run` are not built yet.
+**The design is not signed off.** The partition has a clock tree and global
+routing, and the top is placed with its clock tree. Detailed routing, GDS,
+the hand-off views from the routed partition and the whole `signoff run` are
+still open.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | partition placed with WNS -255.7 ps, TNS -111 ns (ideal clocks, DECODERS = 4, timing-driven); -539.4 ps with DECODERS = 2 as CI places it, without timing-driven placement | part-place-2, part-place-3 |
-| Hold at FF | met | +4.1 ps at placement, ideal clocks | part-place-2 |
+| Core clock at SS, 0.63 V, 100 C, placed | WNS no worse than about -47 ps | partition +14.1 ps, TNS 0; top +82.4 ps, TNS 0 (ideal clocks, scan flops in) | part-place-6, top-place-1 |
+| Core clock at SS after the clock tree | 941 ps | partition -16.5 ps, TNS -54 ps; top +12.0 ps, TNS 0 | part-cts-1, top-cts-1 |
+| Core clock at SS after global routing | 941 ps | partition -14.2 ps, TNS -22 ps, no overflow | part-cts-1 |
+| Hold at FF after the clock tree | met | partition +8.5 ps, top +9.9 ps | part-cts-1, top-cts-1 |
 | Throughput | 255 cycles a frame | 255.00 cycles a frame (`FIGURE cycles_per_frame`) | bench, +test=workload |
 | Frame latency | model's, cycle for cycle | 1,310 cycles, equal to the model on RTL in all twelve bench runs | bench |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Partition utilization | 52% | 52.5% (cells and macros over the core) | part-place-3 |
-| Partition layers | M1 to M6 | M2 to M6 signals, pins at or below M6 | part-place-2, floorplan check |
+| Partition utilization | 52% | 51.8% (cells and macros over the core, scan flops in) | part-place-6 |
+| Channels between partitions | at most 12 um | 11.88 um at the widest | top-place-1 |
+| Partition layers | M1 to M6 | M2 to M6 signals, pins at or below M6 | floorplan check |
 | Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check |
-| Cells, partition | about 26,000 planned | 89,188 at first synthesis (DECODERS = 4), 66,673 now (DECODERS = 2) | synthesis in CI |
-| Cells, top | about 12,000 planned | 11,326 at first synthesis, 11,316 now | synthesis in CI |
-| Channels, IR drop, SLVT share, top layers | see the specification | not measured | not run |
+| SLVT share | at most 32% | 21.7% of the partition's cells at synthesis; not measured on a routed level | synthesis |
+| Cells, partition | about 26,000 planned | 89,188 at first synthesis (DECODERS = 4), 64,956 now (DECODERS = 2) | synthesis |
+| Cells, top | about 12,000 planned | 11,326 at first synthesis, 11,223 now | synthesis |
+| Coverage on RTL | 90% of lines and branches | 99.7% of lines, 98.6% of branches (top) | CI |
+| IR drop, top layers, routed timing | see the specification | not measured | not run |
 
-The bench, mutant, synthesis and part-place-3 figures come from a CI run of
-commit 2212f36 on a clean clone (about 20 minutes). part-place-1 and
-part-place-2 ran on RTL between commits c651f99 and 460b827, with four
-decoders. Figures that involve the SRAMs rest on typical-only timing views
-and are estimates.
+part-place-6, part-cts-1 and top-place-1 ran on commit 2b2a511 and its
+successors up to 5ec237d, whose RTL is that of commit 0123b1c. Figures that
+involve the SRAMs rest on typical-only timing views, and the top's rest on
+partition views from placement with an estimated tree, so both are
+estimates.
 
 Closed: the specification and review table, the reference model, the Murphi
-models, the full RTL of both levels, the testbench (twelve runs, all passing),
-the partition's mutant bars. Open: timing closure, the top placement, clock
-tree, routing, GDS and every later sign-off check, coverage, and the top's
-mutant bars (`signoff/pending`).
+models, the full RTL of both levels, the testbench (twelve runs, all
+passing), scan insertion at both levels, coverage in CI, the partition's
+mutant bars and the top's general mutant bar, placed timing at both levels.
+Open: detailed routing, GDS and hand-off views, every sign-off check that
+needs a routed level, the top's control mutant bar (`signoff/pending`), and
+RTL freeze.
 
 ## Sizes and DECODERS
 
 The partition holds DECODERS component decoders. At first synthesis with
 four decoders a partition held 89,188 cells and the top 11,326, about 368,000
 in all against the plan's 116,000. DECODERS is therefore set to 2, the value
-that comes nearest: a partition now holds 66,673 cells and the total is about
-278,000. The planned size is the one that needs correcting. The locked limits
+that comes nearest: a partition now holds 64,956 cells and the total is about
+271,000. The planned size is the one that needs correcting. The locked limits
 plan 52,000 cells for a partition and 24,000 for the top, and synthesis may
 hold 1.5 times that, which both levels meet.
 
@@ -63,12 +71,19 @@ hold 1.5 times that, which both levels meet.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the bench on both levels, mutants, the partition through global placement, the floorplan check and the early sign-off |
-| `make part-place`, `make top-synth` | the flow stages; each reruns only when the content of its inputs changes |
+| `make test` | what CI runs: the bench, coverage and mutants on both levels, the partition through placement, the floorplan check and the early sign-off |
+| `make part-place`, `make part-cts`, `make part-grt`, `make part-route`, `make part-final`, `make part-views` | the partition's flow stages; each reruns only when the content of its inputs or its command line changes |
+| `make top-place`, `make top-cts`, `make top-grt` | the top's stages, with the partition as a block |
+| `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
+| `make check-slvt`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the summed IR drop and flat timing |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates the bench vectors in `tests/cases/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
-| `make signoff` | every level through the flow as far as it goes, then the whole `signoff run` |
+| `make signoff` | every level through the flow as far as it goes, the whole `signoff run` of each level, then the project's own checks |
+
+Set `THREADS` once for a build folder and keep it, since the thread count is
+part of each stage's command line. `ROUTE_THREADS` sets detailed routing
+alone, which holds about 20 GB at 8 threads on the partition.
 
 `build/` may be a link to a folder outside the checkout. The flow reads a
 run-time copy of the ASAP7 platform in `build/platform/` without the
