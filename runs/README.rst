@@ -21,6 +21,7 @@ part-cts-1               hpcd_part  global route       -14.2   -0.022       +12.
 top-place-1              hpcd       placement          -60.9   -0.061       -5.6   not run   not run   104,151 um2, 60%
 top-place-1 rerun        hpcd       placement          +82.4   0            -5.6   not run   not run   104,150 um2, 60%
 top-cts-1                hpcd       clock tree         +12.0   0            +9.9   not run   not run   104,401 um2, 60%
+top-cts-1                hpcd       global route       none    none         none   65,065    not run   stopped, not converged
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -30,7 +31,8 @@ setup repair after legalization: run 4 on the RTL with boundary registers
 (commit f587bff), run 5 with one clock gate for each decoder stage (commit
 0123b1c), and run 6 with scan flops and chains (commit 2b2a511). The records
 are ``part-place-1.rst`` to ``part-place-6.rst``, ``part-cts-1.rst`` (clock
-tree and global routing) and ``top-place-1.rst``. ``hpcd_part_place.png`` is
+tree and global routing), ``top-place-1.rst`` and ``top-cts-1.rst`` (the top's
+tree and its global route). ``hpcd_part_place.png`` is
 the layout of part-place-6 and ``hpcd_place.png`` that of the top's rerun.
 The top's figures rest on partition views from placement with an estimated
 tree, so they are estimates.

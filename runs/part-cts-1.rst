@@ -1,5 +1,5 @@
 part-cts-1: clock tree and global routing of the partition
-===========================================================
+==========================================================
 
 The placed partition of part-place-6 took its clock tree in 11 minutes at 8
 threads (54 s for the tree, 314 s for repair). The tree builder put the

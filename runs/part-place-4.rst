@@ -1,5 +1,5 @@
 part-place-4: boundary registers, gated decoder stages and setup repair
-======================================================================
+=======================================================================
 
 Part-place-3 showed two causes. Every endpoint of the partition was reached
 from the ``rst_n`` port with its 376 ps input budget, and the remaining

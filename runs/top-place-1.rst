@@ -1,5 +1,5 @@
 top-place-1: the top placed with four partition views
-======================================================
+=====================================================
 
 The top of commit 2b2a511 was floorplanned as the L of the plan (522.7 by
 338.0 um, inner corner at 187.5, 171.2 um, the equalizer tile 17.7% of the
