@@ -27,12 +27,16 @@ gave::
 
 The overflow lies in gcells of zero capacity inside the partition outlines,
 where the partitions' abstracts block M1 to M6, one or two nets to a gcell,
-while M7 over them carries 0.3% of its tracks. So nets cross the partitions
-on the blocked layers instead of on M7 or in the channels. Which nets do, and
-why the router puts them there, is not yet known: the next step is to list
-the overflowing nets by kind (channel buses, scan stitching, repair buffers)
-and to check the abstracts' blockages and the top's M7 access over each
-partition. The top has no detailed routing yet.
+while M7 over them carries 0.3% of its tracks. The report names 1,832 nets.
+The ones with the most overflowing gcells are the D inputs of the
+``out_data`` registers, which the floorplan fixes in the output strip, each
+driven by a repair buffer on its way from the output buffer in the hub
+(``place5120`` to ``out_data[57]``, about 200 gcells each), and a tie cell
+whose three loads lie far from it (375 gcells). So the 195 framer nets cross
+P0 on its blocked layers instead of running west in a margin or channel
+beside it. The next step is a routing corridor for them from the hub to the
+strip, checked against its tracks like the channels, and tie cells placed
+next to their loads. The top has no detailed routing yet.
 
 =====================  ==============  ==============
 Figure                 top-place-1     top-cts-1
