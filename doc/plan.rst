@@ -480,6 +480,20 @@ input 12 ``ring_clk`` cycles or more after the data word of a config write was
 at ``ring_in_data`` uses the written value; earlier frames may use the old or
 the new one. Counter snapshots cross back by the same kind of handshake.
 
+Clock tree
+~~~~~~~~~~
+
+Each level has one tree of LVT buffers (BUFx12, BUFx8 and BUFx4) for ``clk``,
+with every clock gate as a sink, and its wires are estimated on M5. The
+macros' clock pins are kept out of the build and each is then hung, through
+a BUFx12 of its own, on the leaf of the ungated tree that clocks it about
+50 ps ahead of the mean register clock, since the reads that start at the
+macros are the longest paths of the partition. A clock gate's enable must
+settle by the period less the uncertainty, the gate's setup (about 70 ps at
+SS) and the delay of the gated subtree between the gate and its flops. Each
+gate therefore drives at most about 220 flops, one decoder stage, so that its
+subtree is one or two buffers deep and the late slot end still reaches it.
+
 Resets
 ~~~~~~
 
