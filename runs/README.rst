@@ -18,6 +18,7 @@ part-place-5             hpcd_part  placement          +25.7   0            +1.0
 part-place-6             hpcd_part  placement          +14.1   0            +1.2   not run   not run   12,140 um2, 52%
 part-cts-1               hpcd_part  clock tree         -16.5   -0.054       +8.5   not run   not run   12,488 um2, 53%
 part-cts-1               hpcd_part  global route       -14.2   -0.022       +12.0  0         not run   12,506 um2, 53%
+part-route-1             hpcd_part  GDS, extracted     -24.3   -0.304       +5.8   0         0 router  12,506 um2, 53%
 top-place-1              hpcd       placement          -60.9   -0.061       -5.6   not run   not run   104,151 um2, 60%
 top-place-1 rerun        hpcd       placement          +82.4   0            -5.6   not run   not run   104,150 um2, 60%
 top-cts-1                hpcd       clock tree         +12.0   0            +9.9   not run   not run   104,401 um2, 60%
@@ -31,7 +32,8 @@ setup repair after legalization: run 4 on the RTL with boundary registers
 (commit f587bff), run 5 with one clock gate for each decoder stage (commit
 0123b1c), and run 6 with scan flops and chains (commit 2b2a511). The records
 are ``part-place-1.rst`` to ``part-place-6.rst``, ``part-cts-1.rst`` (clock
-tree and global routing), ``top-place-1.rst`` and ``top-cts-1.rst`` (the top's
+tree and global routing), ``part-route-1.rst`` (detailed routing, extraction
+and GDS), ``top-place-1.rst`` and ``top-cts-1.rst`` (the top's
 tree and its global route). ``hpcd_part_place.png`` is
 the layout of part-place-6 and ``hpcd_place.png`` that of the top's rerun.
 The top's figures rest on partition views from placement with an estimated

@@ -16,10 +16,11 @@ The picture is the placed partition of run part-place-6: plane pairs on the
 west and east edges, syndrome banks along the south edge, all signal pins on
 the north edge. `runs/hpcd_place.png` shows the placed top.
 
-**The design is not signed off.** The partition has a clock tree and global
-routing, and the top is placed with its clock tree. Detailed routing, GDS,
-the hand-off views from the routed partition and the whole `signoff run` are
-still open.
+**The design is not signed off.** The partition is routed, extracted and
+streamed to GDS, with setup missed by 24 ps at SS. The top is placed with its
+clock tree, but its global route did not converge. The hand-off views from
+the routed partition, the top's routing and GDS, and the whole `signoff run`
+of each level are still open.
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ still open.
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, placed | WNS no worse than about -47 ps | partition +14.1 ps, TNS 0; top +82.4 ps, TNS 0 (ideal clocks, scan flops in) | part-place-6, top-place-1 |
 | Core clock at SS after the clock tree | 941 ps | partition -16.5 ps, TNS -54 ps; top +12.0 ps, TNS 0 | part-cts-1, top-cts-1 |
-| Core clock at SS after global routing | 941 ps | partition -14.2 ps, TNS -22 ps, no overflow | part-cts-1 |
+| Core clock at SS after global routing | 941 ps | partition -14.2 ps, TNS -22 ps, no overflow; top not converged (65,065 overflow) | part-cts-1, top-cts-1 |
+| Core clock at SS, routed and extracted | 941 ps | partition -24.3 ps, TNS -304 ps; hold at FF +5.8 ps; 0 router violations, 0 antenna violations | part-route-1 |
 | Hold at FF after the clock tree | met | partition +8.5 ps, top +9.9 ps | part-cts-1, top-cts-1 |
 | Throughput | 255 cycles a frame | 255.00 cycles a frame (`FIGURE cycles_per_frame`) | bench, +test=workload |
 | Frame latency | model's, cycle for cycle | 1,310 cycles, equal to the model on RTL in all twelve bench runs | bench |
@@ -43,8 +45,8 @@ still open.
 | Coverage on RTL | 90% of lines and branches | 99.7% of lines, 98.6% of branches (top) | CI |
 | IR drop, top layers, routed timing | see the specification | not measured | not run |
 
-part-place-6, part-cts-1 and top-place-1 ran on commit 2b2a511 and its
-successors up to 5ec237d, whose RTL is that of commit 0123b1c. Figures that
+part-place-6, part-cts-1, part-route-1, top-place-1 and top-cts-1 ran on
+commit 2b2a511 and its successors, all with the RTL of commit 0123b1c. Figures that
 involve the SRAMs rest on typical-only timing views, and the top's rest on
 partition views from placement with an estimated tree, so both are
 estimates.
@@ -53,9 +55,11 @@ Closed: the specification and review table, the reference model, the Murphi
 models, the full RTL of both levels, the testbench (twelve runs, all
 passing), scan insertion at both levels, coverage in CI, the partition's
 mutant bars and the top's general mutant bar, placed timing at both levels.
-Open: detailed routing, GDS and hand-off views, every sign-off check that
-needs a routed level, the top's control mutant bar (`signoff/pending`), and
-RTL freeze.
+Open: the partition's last 24 ps of setup, the top's global and detailed
+routing and GDS, the hand-off views from the routed partition, the whole
+`signoff run` of each level, the top's control mutant bar
+(`signoff/pending`), and RTL freeze. The macros have no layout in the
+platform, so both GDS files hold them as empty cells.
 
 ## Sizes and DECODERS
 
