@@ -37,6 +37,19 @@ Hold at FF             +12.0 ps        not timed       +5.8 ps
 Router violations      not run         0               0
 =====================  ==============  ==============  ==============
 
+``signoff run`` of the timing and layout groups on this database gave::
+
+    FAIL  slack        35 of 36 items passed, 370 s
+            fail setup/func/SS: -0.02429 ns (at least 0), decoders[1].u_decoder.d5_position_0[2]$_SDFFE_PN0P_/QN to decoded_cross_delta[112]$_SDFF_PN0_/D; 58 of 15141 endpoints miss, by 0.3038 ns in all
+    FAIL  electrical   11 of 13 items passed, 369 s
+            fail slew/func/FF: 13 pins over; worst _090878_/A 0.3263 ns (at most 0.32), _090937_/A 0.3262 ns (at most 0.32)
+    PASS  corners, parasitics, clocks, sdc, constrained, exceptions
+    PASS  placement, grid, macros, routing
+    N/A   antenna      the kit has no antenna rules
+
+The checks of function, logic, power, drop, DRC and LVS were not run on it.
+Both misses stand in ``signoff/pending``.
+
 Balancing the gated subtrees of one decoder against each other, or moving
 the bit locator ahead of stage 5, would take the 24 ps back. Neither was
 tried in this run. The fast-corner hold of 5.8 ps is under the 12 ps margin

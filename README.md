@@ -17,7 +17,9 @@ west and east edges, syndrome banks along the south edge, all signal pins on
 the north edge. `runs/hpcd_place.png` shows the placed top.
 
 **The design is not signed off.** The partition is routed, extracted and
-streamed to GDS, with setup missed by 24 ps at SS. The top is placed with its
+streamed to GDS. `signoff run` of its timing and layout groups passes every
+check but two, setup at SS (missed by 24 ps) and slew at FF (13 pins), both
+in `signoff/pending`. The top is placed with its
 clock tree, but its global route did not converge. The hand-off views from
 the routed partition, the top's routing and GDS, and the whole `signoff run`
 of each level are still open.
@@ -29,7 +31,8 @@ of each level are still open.
 | Core clock at SS, 0.63 V, 100 C, placed | WNS no worse than about -47 ps | partition +14.1 ps, TNS 0; top +82.4 ps, TNS 0 (ideal clocks, scan flops in) | part-place-6, top-place-1 |
 | Core clock at SS after the clock tree | 941 ps | partition -16.5 ps, TNS -54 ps; top +12.0 ps, TNS 0 | part-cts-1, top-cts-1 |
 | Core clock at SS after global routing | 941 ps | partition -14.2 ps, TNS -22 ps, no overflow; top not converged (65,065 overflow) | part-cts-1, top-cts-1 |
-| Core clock at SS, routed and extracted | 941 ps | partition -24.3 ps, TNS -304 ps; hold at FF +5.8 ps; 0 router violations, 0 antenna violations | part-route-1 |
+| Core clock at SS, routed and extracted | 941 ps | partition -24.3 ps, TNS -304 ps, hold at FF +5.8 ps, by `signoff run --only timing`; 0 router violations | part-route-1 |
+| Slew at FF | 320 ps | partition: 13 pins over, worst 326.3 ps | part-route-1 |
 | Hold at FF after the clock tree | met | partition +8.5 ps, top +9.9 ps | part-cts-1, top-cts-1 |
 | Throughput | 255 cycles a frame | 255.00 cycles a frame (`FIGURE cycles_per_frame`) | bench, +test=workload |
 | Frame latency | model's, cycle for cycle | 1,310 cycles, equal to the model on RTL in all twelve bench runs | bench |
