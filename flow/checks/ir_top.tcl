@@ -146,8 +146,11 @@ set scene [sta::cmd_scene]
 
 # Every instance takes its figure from the report, and a macro adds its
 # stated power, as the sign-off's power settings define it. A partition's
-# stated power is its own run's.
+# stated power is its own run's. Partitions and macros draw nothing
+# themselves, since their power goes to the sinks below.
 set partitions {}
+set macros {}
+set spread_watts [dict create]
 set total [dict create cells 0.0 macros 0.0 stated 0.0 partitions 0.0]
 set unmatched {}
 foreach inst [$block getInsts] {
@@ -161,10 +164,12 @@ foreach inst [$block getInsts] {
     dict unset listed_power $name
     if {$master eq $part_master} {
         lappend partitions $inst
+        dict set spread_watts $inst [expr {$part_mw * 1e-3}]
         psm::set_inst_power $inst $scene 0.0
         continue
     }
-    if {[[$inst getMaster] isBlock]} {
+    set is_macro [[$inst getMaster] isBlock]
+    if {$is_macro} {
         dict set total macros [expr {[dict get $total macros] + $watts}]
     } else {
         dict set total cells [expr {[dict get $total cells] + $watts}]
@@ -174,7 +179,13 @@ foreach inst [$block getInsts] {
         dict set total stated [expr {[dict get $total stated] + $extra}]
         set watts [expr {$watts + $extra}]
     }
-    psm::set_inst_power $inst $scene $watts
+    if {$is_macro} {
+        lappend macros $inst
+        dict set spread_watts $inst $watts
+        psm::set_inst_power $inst $scene 0.0
+    } else {
+        psm::set_inst_power $inst $scene $watts
+    }
 }
 if {[llength $unmatched]} {
     fail "[llength $unmatched] instances of $db_file have no row of their own cell in $power_file (first [lindex $unmatched 0])"
@@ -232,61 +243,108 @@ foreach net [$block getNets] {
     }
 }
 
-# Sinks along the partitions' supply pins
+# Sinks along the supply pins of partitions and macros
 # The solver joins every pin shape of an instance at one node, so a
-# partition fed through its own pins would draw its whole current where
-# each strap's middle meets the M7 straps above. Instead the partition
-# draws nothing and its power is spread over small sinks, one every 2.7 um
-# (half the partition's M5 strap pitch) along every M6 supply pin. The sink
-# is an unused kit cell whose supply pins are cut down, in this session
-# only, to one point on M6.
+# partition or SRAM fed through its own pins would draw its whole current
+# at one point. Instead each of them draws nothing and its power is spread
+# in equal shares over small sinks along its supply pins. A sink is an
+# unused kit cell whose supply pins are cut down, in this session only, to
+# one point on the layer of those pins, with one such cell for each layer.
+# A partition takes its M6 pins, where the top's grid feeds it, and a macro
+# the top layer of its own pins.
+set m6 [$tech findLayer M6]
+set pin_layer [dict create]
+foreach inst [concat $partitions $macros] {
+    foreach rail {VDD VSS} {
+        if {$inst in $partitions} {
+            dict set pin_layer $inst $rail $m6
+            continue
+        }
+        set mterm [[$inst getMaster] findMTerm $rail]
+        if {$mterm eq "NULL"} {
+            fail "[$inst getName] has no $rail pin"
+        }
+        set top ""
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                    set top $layer
+                }
+            }
+        }
+        if {$top eq ""} {
+            fail "[$inst getName] has no $rail pin shape on a routing layer"
+        }
+        dict set pin_layer $inst $rail $top
+    }
+}
+
 set used [dict create]
 foreach inst [$block getInsts] {
     dict set used [[$inst getMaster] getName] 1
 }
-set sink_master ""
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[dict exists $used [$master getName]] || ![$master isCore]} continue
-        if {[$master findMTerm VDD] ne "NULL" && [$master findMTerm VSS] ne "NULL"} {
-            set sink_master $master
-            break
+set sink_masters [dict create]
+foreach inst [dict keys $pin_layer] {
+    foreach layer [dict values [dict get $pin_layer $inst]] {
+        if {[dict exists $sink_masters $layer]} continue
+        set sink_master ""
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {[dict exists $used [$master getName]] || ![$master isCore]} continue
+                if {[$master findMTerm VDD] ne "NULL" && [$master findMTerm VSS] ne "NULL"} {
+                    set sink_master $master
+                    break
+                }
+            }
+            if {$sink_master ne ""} break
         }
-    }
-    if {$sink_master ne ""} break
-}
-if {$sink_master eq ""} {
-    fail "no unused cell with VDD and VSS pins is left for the sinks"
-}
-set m6 [$tech findLayer M6]
-set point [$m6 getWidth]
-foreach rail {VDD VSS} {
-    set mpins [[$sink_master findMTerm $rail] getMPins]
-    foreach mpin $mpins {
-        foreach box [$mpin getGeometry] {
-            odb::dbBox_destroy $box
+        if {$sink_master eq ""} {
+            fail "no unused cell with VDD and VSS pins is left for the sinks on [$layer getName]"
         }
+        dict set used [$sink_master getName] 1
+        set point [$layer getWidth]
+        foreach rail {VDD VSS} {
+            set mpins [[$sink_master findMTerm $rail] getMPins]
+            foreach mpin $mpins {
+                foreach box [$mpin getGeometry] {
+                    odb::dbBox_destroy $box
+                }
+            }
+            odb::dbBox_create [lindex $mpins 0] $layer 0 0 $point $point
+        }
+        dict set sink_masters $layer $sink_master
+        puts "sinks on [$layer getName]: [$sink_master getName] cut to one point"
     }
-    odb::dbBox_create [lindex $mpins 0] $m6 0 0 $point $point
 }
 
-set pitch [expr {round(2.7 * $units)}]
-set sink_count [dict create VDD 0 VSS 0]
+# A partition's sinks are 2.7 um apart, half its M5 strap pitch. A macro's
+# are as far apart as its neighbouring pin shapes of one rail (0.768 um on
+# fakeram_256x64), so they cover its array in a square mesh.
+set part_pitch [expr {round(2.7 * $units)}]
+set sink_owner [dict create]
+set sink_count [dict create]
 foreach rail {VDD VSS} {
     set net [$block findNet $rail]
-    foreach part $partitions {
-        set part_name [$part getName]
-        set orient [$part getOrient]
+    foreach inst [concat $partitions $macros] {
+        set name [string map {\\ {}} [$inst getName]]
+        set kind [expr {$inst in $partitions ? "partition" : "macro"}]
+        set layer [dict get $pin_layer $inst $rail]
+        set sink_master [dict get $sink_masters $layer]
+        set point [$layer getWidth]
+        set orient [$inst getOrient]
         if {$orient ni {R0 MX MY R180}} {
-            fail "$part_name is placed $orient, which the sinks do not follow"
+            fail "$name is placed $orient, which the sinks do not follow"
         }
-        lassign [$part getLocation] origin_x origin_y
-        set width [[$part getMaster] getWidth]
-        set height [[$part getMaster] getHeight]
-        set part_sinks {}
-        foreach mpin [[[$part getMaster] findMTerm $rail] getMPins] {
+        lassign [$inst getLocation] origin_x origin_y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+
+        set shapes {}
+        foreach mpin [[[$inst getMaster] findMTerm $rail] getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne $m6} continue
+                if {[$box getTechLayer] ne $layer} continue
                 set x_min [$box xMin]
                 set x_max [$box xMax]
                 set y_min [$box yMin]
@@ -297,31 +355,61 @@ foreach rail {VDD VSS} {
                 if {$orient in {MX R180}} {
                     lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max
                 }
-                set horizontal [expr {$x_max - $x_min >= $y_max - $y_min}]
-                set length [expr {$horizontal ? $x_max - $x_min : $y_max - $y_min}]
-                for {set along [expr {$pitch / 2}]} {$along < $length} {incr along $pitch} {
-                    if {$horizontal} {
-                        set x [expr {$origin_x + $x_min + $along}]
-                        set y [expr {$origin_y + ($y_min + $y_max) / 2}]
-                    } else {
-                        set x [expr {$origin_x + ($x_min + $x_max) / 2}]
-                        set y [expr {$origin_y + $y_min + $along}]
-                    }
-                    set sink [odb::dbInst_create $block $sink_master ir_sink_${rail}_${part_name}_[llength $part_sinks]]
-                    $sink setLocation [expr {$x - $point / 2}] [expr {$y - $point / 2}]
-                    $sink setPlacementStatus FIRM
-                    [$sink findITerm $rail] connect $net
-                    lappend part_sinks $sink
+                lappend shapes [list $x_min $y_min $x_max $y_max]
+            }
+        }
+        if {[llength $shapes] == 0} {
+            fail "$name has no $rail pin on [$layer getName]"
+        }
+
+        if {$kind eq "partition"} {
+            set pitch $part_pitch
+        } else {
+            set centres {}
+            foreach shape $shapes {
+                lassign $shape x_min y_min x_max y_max
+                lappend centres [expr {$x_max - $x_min >= $y_max - $y_min ? $y_min + $y_max : $x_min + $x_max}]
+            }
+            set centres [lsort -integer -unique $centres]
+            if {[llength $centres] < 2} {
+                fail "$name has one $rail pin shape on [$layer getName], which gives no sink pitch"
+            }
+            set pitch ""
+            foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+                set step [expr {($high - $low) / 2}]
+                if {$pitch eq "" || $step < $pitch} {
+                    set pitch $step
                 }
             }
         }
-        if {[llength $part_sinks] == 0} {
-            fail "$part_name has no $rail pin on M6"
+
+        set sinks {}
+        foreach shape $shapes {
+            lassign $shape x_min y_min x_max y_max
+            set horizontal [expr {$x_max - $x_min >= $y_max - $y_min}]
+            set length [expr {$horizontal ? $x_max - $x_min : $y_max - $y_min}]
+            for {set along [expr {$pitch / 2}]} {$along < $length} {incr along $pitch} {
+                if {$horizontal} {
+                    set x [expr {$origin_x + $x_min + $along}]
+                    set y [expr {$origin_y + ($y_min + $y_max) / 2}]
+                } else {
+                    set x [expr {$origin_x + ($x_min + $x_max) / 2}]
+                    set y [expr {$origin_y + $y_min + $along}]
+                }
+                set sink_name ir_sink_${rail}_[dict size $sink_owner]
+                set sink [odb::dbInst_create $block $sink_master $sink_name]
+                $sink setLocation [expr {$x - $point / 2}] [expr {$y - $point / 2}]
+                $sink setPlacementStatus FIRM
+                [$sink findITerm $rail] connect $net
+                lappend sinks $sink
+                dict set sink_owner $sink_name [list $name $kind]
+            }
         }
-        foreach sink $part_sinks {
-            psm::set_inst_power $sink $scene [expr {$part_mw * 1e-3 / [llength $part_sinks]}]
+        foreach sink $sinks {
+            psm::set_inst_power $sink $scene [expr {[dict get $spread_watts $inst] / [llength $sinks]}]
         }
-        dict incr sink_count $rail [llength $part_sinks]
+        dict incr sink_count "$rail $kind" [llength $sinks]
+        puts [format "%s sinks of %s: %d on %s, %.3f um apart" $rail $name [llength $sinks] [$layer getName] [expr {double($pitch) / $units}]]
     }
 }
 
@@ -418,7 +506,7 @@ foreach rail {VDD VSS} {
         fail "analyze_power_grid on $rail: $message"
     }
 
-    # worst and mean over every terminal, and over the partitions' sinks
+    # worst and mean over every terminal, and over each kind of sink
     set lines [split [string trimright [read_text $voltage_file] "\n"] "\n"]
     if {[lindex $lines 0] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
         fail "$voltage_file has an unknown header"
@@ -426,7 +514,7 @@ foreach rail {VDD VSS} {
     set count 0
     set sum 0.0
     set worst [list -1.0]
-    set worst_pin [list -1.0]
+    set worst_pins [dict create partition [list -1.0] macro [list -1.0]]
     set number 1
     foreach line [lrange $lines 1 end] {
         incr number
@@ -438,10 +526,11 @@ foreach rail {VDD VSS} {
         set drop [expr {$rail eq "VDD" ? 0.7 - $volts : $volts}]
         incr count
         set sum [expr {$sum + $drop}]
-        if {[regexp "^ir_sink_${rail}_(.+)_\[0-9\]+\$" $name -> part_name]} {
-            set place [format "%s pin (%.2f, %.2f)" $part_name $x $y]
-            if {$drop > [lindex $worst_pin 0]} {
-                set worst_pin [list $drop $place]
+        if {[dict exists $sink_owner $name]} {
+            lassign [dict get $sink_owner $name] owner kind
+            set place [format "%s pin (%.2f, %.2f)" $owner $x $y]
+            if {$drop > [lindex [dict get $worst_pins $kind] 0]} {
+                dict set worst_pins $kind [list $drop $place]
             }
         } else {
             set place [format "%s (%.2f, %.2f)" $name $x $y]
@@ -450,28 +539,39 @@ foreach rail {VDD VSS} {
             set worst [list $drop $place]
         }
     }
-    if {$count == 0 || [lindex $worst_pin 0] < 0} {
+    if {$count == 0 || [lindex [dict get $worst_pins partition] 0] < 0} {
         fail "$voltage_file holds no terminal or no partition pin"
     }
-    dict set results $rail [list {*}$worst [expr {$sum / $count}] {*}$worst_pin [llength [dict get $sources $rail]]]
+    if {[llength $macros] && [lindex [dict get $worst_pins macro] 0] < 0} {
+        fail "$voltage_file holds no macro pin"
+    }
+    dict set results $rail [list {*}$worst [expr {$sum / $count}] $worst_pins [llength [dict get $sources $rail]]]
 }
 
 # result
 set total_w [expr {[dict get $total cells] + [dict get $total macros] + [dict get $total stated] + [dict get $total partitions]}]
 set lines {}
-lappend lines "[$block getName] static drop from the bump points, with each partition's power spread over its M6 supply pins"
-lappend lines [format "power %.2f mW: cells %.2f mW, macros %.2f mW and %.2f mW stated, %d partitions of %.2f mW" \
-    [expr {$total_w * 1e3}] [expr {[dict get $total cells] * 1e3}] [expr {[dict get $total macros] * 1e3}] \
+lappend lines "[$block getName] static drop from the bump points, with the power of each partition and macro spread over its supply pins"
+lappend lines [format "power %.2f mW: cells %.2f mW, %d macros %.2f mW and %.2f mW stated, %d partitions of %.2f mW" \
+    [expr {$total_w * 1e3}] [expr {[dict get $total cells] * 1e3}] [llength $macros] [expr {[dict get $total macros] * 1e3}] \
     [expr {[dict get $total stated] * 1e3}] [llength $partitions] $part_mw]
 lappend lines "database $db_file, powers $power_file and $part_report_file, sources $bumps_file"
 lappend lines ""
-lappend lines [format "%-4s  %-17s  %-38s  %-8s  %-17s  %s" rail worst at mean "partition pins" limit]
+lappend lines [format "%-4s  %-17s  %-50s  %-8s  %-17s  %-17s  %s" rail worst at mean "partition pins" "macro pins" limit]
 set over {}
 foreach rail {VDD VSS} {
-    lassign [dict get $results $rail] drop place mean pin_drop pin_place points
-    set line [format "%-4s  %6.3f%% %6.2f mV  %-38s  %5.2f mV  %6.3f%% %6.2f mV  %g%%" $rail \
-        [expr {$drop / 0.7 * 100}] [expr {$drop * 1e3}] $place [expr {$mean * 1e3}] \
-        [expr {$pin_drop / 0.7 * 100}] [expr {$pin_drop * 1e3}] $limit_pct]
+    lassign [dict get $results $rail] drop place mean worst_pins points
+    set line [format "%-4s  %6.3f%% %6.2f mV  %-50s  %5.2f mV" $rail \
+        [expr {$drop / 0.7 * 100}] [expr {$drop * 1e3}] $place [expr {$mean * 1e3}]]
+    foreach kind {partition macro} {
+        set pin_drop [lindex [dict get $worst_pins $kind] 0]
+        if {$pin_drop < 0} {
+            append line [format "  %-17s" none]
+        } else {
+            append line [format "  %6.3f%% %6.2f mV" [expr {$pin_drop / 0.7 * 100}] [expr {$pin_drop * 1e3}]]
+        }
+    }
+    append line [format "  %g%%" $limit_pct]
     if {$drop / 0.7 * 100 > $limit_pct} {
         append line "  over"
         lappend over $rail
@@ -479,8 +579,12 @@ foreach rail {VDD VSS} {
     lappend lines $line
 }
 foreach rail {VDD VSS} {
-    lassign [dict get $results $rail] drop place mean pin_drop pin_place points
-    lappend lines "$rail partition pins worst at $pin_place, [dict get $sink_count $rail] sinks, $points source points"
+    lassign [dict get $results $rail] drop place mean worst_pins points
+    foreach kind {partition macro} {
+        if {![dict exists $sink_count "$rail $kind"]} continue
+        lappend lines "$rail $kind pins worst at [lindex [dict get $worst_pins $kind] 1], [dict get $sink_count "$rail $kind"] sinks"
+    }
+    lappend lines "$rail $points source points"
 }
 set stream [open $output_file w]
 puts $stream [join $lines "\n"]
