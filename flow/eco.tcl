@@ -24,6 +24,11 @@ proc report_eco {when} {
 }
 report_eco routed
 
+# the level's own clock trim comes before the data paths are repaired
+if {[file exists flow/$::env(LEVEL)/clock_trim.tcl]} {
+    source flow/$::env(LEVEL)/clock_trim.tcl
+}
+
 # threshold voltage swaps
 # A cell of another threshold voltage has the same outline and pins, so a
 # swap needs no new wires. Other repairs change the placement, and
@@ -42,6 +47,75 @@ if {[worst_slack -max -corner ss] < 0} {
     repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
     puts "eco: repair took [expr {[clock seconds] - $start}] s"
 }
+
+# registers at the ends of failing paths
+# The resizer's swaps leave registers alone. A register of the same outline
+# at a lower threshold voltage launches sooner and needs less setup time, so
+# each one at either end of a failing path is swapped, and the swap is kept
+# only if the total negative slack at SS shrinks and hold at FF stays met.
+set faster_vt {_R _L _L _SL}
+set register_swaps 0
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 100 -sort_by_slack] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set name [$master getName]
+        set suffix [lindex [regexp -inline {_[A-Z]+$} $name] 0]
+        if {![dict exists $faster_vt $suffix]} continue
+        set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $suffix]][dict get $faster_vt $suffix]]
+        if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
+        set total [total_negative_slack -max -corner ss]
+        set hold [worst_slack -min -corner ff]
+        $inst swapMaster $faster
+        if {[total_negative_slack -max -corner ss] > $total && [worst_slack -min -corner ff] >= min(0.0, $hold)} {
+            incr register_swaps
+        } else {
+            $inst swapMaster $master
+        }
+    }
+}
+puts "eco: $register_swaps registers swapped to a lower threshold voltage"
+
+# drivers of nets over the slew limit
+# Detailed routing can give a long net more slew than its global route
+# showed. Its driver takes the lower threshold voltage of the same outline,
+# which drives harder, where setup at SS and hold at FF stay met or no worse.
+set slew_swaps 0
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+-[0-9.e-]+ \(VIOLATED\)} $slew_report] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {$cell ni $drivers} {
+            lappend drivers $cell
+        }
+    }
+}
+foreach cell $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    set name [$master getName]
+    set suffix [lindex [regexp -inline {_[A-Z]+$} $name] 0]
+    if {[$master isBlock] || ![dict exists $faster_vt $suffix]} continue
+    set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $suffix]][dict get $faster_vt $suffix]]
+    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
+    set violations [sta::max_slew_violation_count]
+    set setup [worst_slack -max -corner ss]
+    set hold [worst_slack -min -corner ff]
+    $inst swapMaster $faster
+    if {[sta::max_slew_violation_count] < $violations && [worst_slack -max -corner ss] >= min(0.0, $setup) \
+            && [worst_slack -min -corner ff] >= min(0.0, $hold)} {
+        incr slew_swaps
+    } else {
+        $inst swapMaster $master
+    }
+}
+puts "eco: $slew_swaps drivers of nets over the slew limit swapped to a lower threshold voltage"
 
 set swaps [open $build_dir/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {

@@ -173,7 +173,7 @@ top-image: top-place
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \
-	    $(TOP_COMMON) $(TOP)/3_place.stamp $(PART)/6_final_clock.rpt flow/cts.tcl flow/hpcd/block_clocks.tcl -- \
+	    $(TOP_COMMON) $(TOP)/3_place.stamp $(PART)/views/hpcd_part_slow_latency.rpt flow/cts.tcl flow/hpcd/block_clocks.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/cts.tcl
 
 top-grt: top-cts
@@ -189,7 +189,8 @@ top-route: top-grt
 
 top-eco: top-route
 	@$(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
-	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl -- \
+	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl flow/hpcd/clock_trim.tcl \
+	    $(PART)/views/hpcd_part_slow_latency.rpt $(PART)/views/hpcd_part_fast_latency.rpt -- \
 	    env $(SETTINGS) THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) LEVEL=hpcd \
 	    sh -c "openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl && \
 	    openroad -exit -no_init -threads $(ECO_THREADS) flow/eco_apply.tcl"

@@ -45,4 +45,20 @@ if {!$routed} {
 }
 set_propagated_clock [all_clocks]
 report_clock_latency
+
+# Mean clock arrival at the registers as the model sees the pin, without a
+# driving cell, late and early. The level above aims its own registers at it.
+set late {}
+set early {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $cell] && $cell ni $macro_names} {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+}
+set stream [open $view_dir/${design}_${corner}_latency.rpt w]
+puts $stream [format "mean register clock latency %.1f ps" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+puts $stream [format "mean early register clock latency %.1f ps" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+close $stream
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib

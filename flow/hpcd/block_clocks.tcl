@@ -1,6 +1,7 @@
 # clock structure of the top
-# The partitions' registers sit about 345 ps behind their clock pin. Their
-# pins are therefore fed first, by trunks straight from the clock port, and
+# The partitions' registers sit about 280 ps behind their clock pin at SS, as
+# the partition's timing view sees it without a driving cell. Their pins are
+# therefore fed first, by trunks straight from the clock port, and
 # the top's own tree is delayed at its root until the mean of the top's
 # registers is as late as the partitions' registers, which all see the edge
 # together. The framer

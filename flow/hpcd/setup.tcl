@@ -16,7 +16,10 @@ set level_libs [list \
     ss $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_slow.lib \
     ff $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_fast.lib]
 set level_gds [list $::env(BUILD_DIR)/hpcd_part/6_final.gds]
-set level_clock_reports [list hpcd_part $::env(BUILD_DIR)/hpcd_part/6_final_clock.rpt]
+set level_clock_reports [list hpcd_part $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_slow_latency.rpt]
+set level_latency_reports [list \
+    ss $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_slow_latency.rpt \
+    ff $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_fast_latency.rpt]
 
 # placement and routing
 set place_density 0.60
