@@ -26,7 +26,8 @@ check-ir:
 	tclsh flow/checks/ir_drop.tcl $(IR_REPORTS) $(CHECK_DIR)/ir_drop.txt
 
 # flat setup and hold, one sta session for each mode and corner, on the
-# netlists and parasitics that sign-off wrote for each level
+# netlists and parasitics that sign-off wrote for each level, with the
+# partition's parasitics joined into the top's once for each corner
 FLAT_TOP ?= $(BUILD_DIR)/signoff/hpcd
 FLAT_PART ?= $(BUILD_DIR)/signoff/hpcd_part
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
@@ -35,12 +36,22 @@ FLAT_TARGETS := $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 
+$(CHECK_DIR)/flat_%.spef: $(FLAT_TOP)/parasitics/%.spef $(FLAT_TOP)/layout/final.v \
+        $(FLAT_PART)/parasitics/%.spef $(FLAT_PART)/layout/final.v flow/checks/stitch_spef.py
+	mkdir -p $(CHECK_DIR)
+	python3 flow/checks/stitch_spef.py \
+	    --top-spef $(FLAT_TOP)/parasitics/$*.spef --top-netlist $(FLAT_TOP)/layout/final.v \
+	    --part-spef $(FLAT_PART)/parasitics/$*.spef --part-netlist $(FLAT_PART)/layout/final.v \
+	    --output $@.partial || { rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(filter %_ss,$(FLAT_TARGETS)): $(CHECK_DIR)/flat_SS.spef
+$(filter %_ff,$(FLAT_TARGETS)): $(CHECK_DIR)/flat_FF.spef
+
 $(FLAT_TARGETS): flat-timing-%:
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v \
-	    TOP_SPEF=$(FLAT_TOP)/parasitics/$(call upper,$(word 2,$(subst _, ,$*))).spef \
-	    PART_NETLIST=$(FLAT_PART)/layout/final.v \
-	    PART_SPEF=$(FLAT_PART)/parasitics/$(call upper,$(word 2,$(subst _, ,$*))).spef \
+	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v PART_NETLIST=$(FLAT_PART)/layout/final.v \
+	    FLAT_SPEF=$(CHECK_DIR)/flat_$(call upper,$(word 2,$(subst _, ,$*))).spef \
 	    sta -no_init -no_splash -exit -threads $(THREADS) flow/checks/flat_timing.tcl
 
 flat-timing: $(FLAT_TARGETS)

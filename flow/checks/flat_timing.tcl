@@ -1,4 +1,4 @@
-foreach name {MODE CORNER CHECK_DIR PLATFORM_DIR TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF} {
+foreach name {MODE CORNER CHECK_DIR PLATFORM_DIR TOP_NETLIST PART_NETLIST FLAT_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flat timing: $name is not set"
     }
@@ -8,8 +8,7 @@ set corner $::env(CORNER)
 set check_dir $::env(CHECK_DIR)
 set top_netlist $::env(TOP_NETLIST)
 set part_netlist $::env(PART_NETLIST)
-set top_spef $::env(TOP_SPEF)
-set part_spef $::env(PART_SPEF)
+set flat_spef $::env(FLAT_SPEF)
 set sdc_file constraints/hpcd.sdc
 
 if {$mode ni {func shift}} {
@@ -19,7 +18,7 @@ if {![dict exists {ss {SS slow} ff {FF fast}} $corner]} {
     error "flat timing: unknown corner $corner"
 }
 lassign [dict get {ss {SS slow} ff {FF fast}} $corner] process role
-foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file] {
+foreach file [list $top_netlist $part_netlist $flat_spef $sdc_file] {
     if {![file exists $file]} {
         error "flat timing: $file is missing"
     }
@@ -81,11 +80,20 @@ foreach inst $partitions {
     }
 }
 
-# parasitics, each partition copy from the one extraction
-foreach inst $partitions {
-    read_spef -path $inst $part_spef
+# parasitics, the partition's joined into the top's at every instance
+read_spef $flat_spef
+
+# A driver with no wire, or with a load its wire does not reach, is timed
+# without that part of the net, so the run fails on either.
+with_output_to_variable annotation {report_parasitic_annotation}
+puts -nonewline $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "flat timing: cannot read the parasitic annotation report of $flat_spef"
 }
-read_spef $top_spef
+if {$unannotated != 0 || $partial != 0} {
+    error "flat timing: $flat_spef leaves $unannotated drivers unannotated and $partial partially unannotated"
+}
 
 # constraints as sign-off reads them
 source /opt/signoff/sdc.tcl
