@@ -491,9 +491,11 @@ a BUFx12 of its own, on the leaf of the ungated tree of its own clock that
 clocks it about 50 ps ahead of the mean register clock, since the reads that
 start at the macros are the longest paths of the partition.
 
-At the top, the partitions' registers sit 344.8 ps behind their clock
-pin at SS (the mean register latency of the partition's routed clock
-report). Each partition pin is therefore fed first, by a chain of BUFx12 from
+At the top, the partitions' registers sit 308.3 ps behind their clock
+pin at SS (the mean register latency of the partition's timing view, which
+is written without a driving cell on the pin, as the top drives it). The
+routed clock report gives 344.8 ps, because the partition's SDC drives its
+clock port from a BUFx4. Each partition pin is therefore fed first, by a chain of BUFx12 from
 the clock port itself, one buffer every 90 um at most, that runs from the
 port to 3 um beyond the partition's pin edge and along that margin or
 channel. The top's own tree is then delayed at its root by a line of BUFx4
@@ -505,6 +507,17 @@ the furthest sinks from the port. Their leaf buffers hang on a trunk of
 their own, which runs from the port down to the margin above P0, west along
 it and down the strip, and takes its input from the point of the delay line
 that brings the strip's registers nearest the mean of the top's registers.
+
+The tree is aimed on estimated wires, and extraction of top-route-3 put the
+partition pins 6 to 79 ps, and the top's registers 65 ps, earlier than the
+placement estimate. The ECO stage therefore trims the skew on the extracted
+routed top. Each buffer from the port to a partition pin, and each buffer of
+the root delay line, may change to the RVT or SLVT cell of the same outline
+(about +8 ps and -4 ps a BUFx4 at SS), so no wire changes. The swaps are
+chosen one at a time, each the one that most lowers the worst skew between
+the top's registers and any partition's at SS plus twice that at FF, where
+a partition's registers are its pin's arrival plus the view's late latency at
+SS and early latency at FF (``flow/hpcd/clock_trim.tcl``).
 A clock gate's enable must
 settle by the period less the uncertainty, the gate's setup (about 70 ps at
 SS) and the delay of the gated subtree between the gate and its flops. Each
