@@ -24,9 +24,17 @@ proc report_eco {when} {
 }
 report_eco routed
 
-# the level's own clock trim comes before the data paths are repaired
-if {[file exists flow/$::env(LEVEL)/clock_trim.tcl]} {
-    source flow/$::env(LEVEL)/clock_trim.tcl
+# every swap below, the clock trim's too, is measured against this
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [$inst getMaster]
+}
+
+# the level's own clock trim and margins come before the data paths are repaired
+foreach hook {clock_trim boundary_margin} {
+    if {[file exists flow/$::env(LEVEL)/$hook.tcl]} {
+        source flow/$::env(LEVEL)/$hook.tcl
+    }
 }
 
 # threshold voltage swaps
@@ -37,10 +45,6 @@ if {[file exists flow/$::env(LEVEL)/clock_trim.tcl]} {
 # full route. The resizer needs an incremental global route, which drops the
 # wires of every net it touches, so this session only finds the swaps and
 # flow/eco_apply.tcl makes them on the routed database as it was.
-set routed {}
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [$inst getMaster]
-}
 if {[worst_slack -max -corner ss] < 0} {
     global_route -start_incremental
     set start [clock seconds]

@@ -189,7 +189,7 @@ top-route: top-grt
 
 top-eco: top-route
 	@$(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
-	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl flow/hpcd/clock_trim.tcl \
+	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl flow/hpcd/clock_trim.tcl flow/hpcd/boundary_margin.tcl \
 	    $(PART)/views/hpcd_part_slow_latency.rpt $(PART)/views/hpcd_part_fast_latency.rpt -- \
 	    env $(SETTINGS) THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) LEVEL=hpcd \
 	    sh -c "openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl && \
