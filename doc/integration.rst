@@ -64,8 +64,8 @@ Ports                         Clock                 func                        
 Minimum delays are 0 on every port. Every input is registered at the port
 and every output leaves a flip-flop, with the framer's drivers fixed in the
 output strip next to their pins. Port registers of ``clk`` lie within
-26.8 ps of the mean clock arrival against the 47 ps that sign-off allows
-(top-signoff-3).
+21.2 ps of the mean clock arrival against the 47 ps that sign-off allows
+(top-signoff-4).
 
 The partition's own budgets, which the top meets inside its channels, are
 40% of the cycle at an input (376.4 ps) and 50% at an output (470.5 ps) in
@@ -77,8 +77,8 @@ Clocks and resets
 ===============  ==============================  ==========================================  ==============
 Clock            Period                          Mean register clock latency at SS           Run
 ===============  ==============================  ==========================================  ==============
-``clk``          941 ps (func), 10 ns (shift)    533 ps at the top's own registers           top-signoff-3
-                                                 322 ps from the partition's clock pin       part-signoff-3
+``clk``          941 ps (func), 10 ns (shift)    511 ps at the top's own registers           top-signoff-4
+                                                 322 ps from the partition's clock pin       part-signoff-5
 ``ring_clk``     10 ns                           about 200 ps                                top-signoff-2
 ===============  ==============================  ==========================================  ==============
 
@@ -169,8 +169,8 @@ M8, M9                                                                   straps 
 ==========  ==========================================================  =========================================================
 
 At the workload of the bench, at TT in func, a partition draws 67.0 mW
-(part-signoff-3). The top draws 305.8 mW with its four partitions, each
-counted at the power of its own run (top-signoff-3), so eight copies draw
+(part-signoff-5). The top draws 305.9 mW with its four partitions, each
+counted at the power of its own run (top-signoff-4), so eight copies draw
 about 2.45 W. These are estimates, because the macros' power is the stated
 figure of the rebank and SRAM power note, and the activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -181,18 +181,19 @@ The static drop limit of 3% of the supply on each rail is shared out as
 =====  ====================  =====================  ====================  =====
 Rail   Partition             Top                    Summed                Limit
 =====  ====================  =====================  ====================  =====
-VDD    0.636% (4.45 mV)      2.259% (15.81 mV)      2.895% (20.26 mV)     3%
-VSS    0.642% (4.49 mV)      1.201% (8.41 mV)       1.843% (12.90 mV)     3%
+VDD    0.636% (4.45 mV)      2.236% (15.65 mV)      2.872% (20.10 mV)     3%
+VSS    0.642% (4.49 mV)      1.164% (8.14 mV)       1.806% (12.63 mV)     3%
 =====  ====================  =====================  ====================  =====
 
-The partition's figure is from part-signoff-3, worst at the clock buffer of
-syndrome bank 1. The top's is from ``make check-ir-top`` on top-route-3,
-which spreads each partition's power along its M6 supply pins; its worst is
-at output buffer bank 0, and the partitions' pins read 0.87% and 1.05%.
-``signoff run`` feeds each partition's power through one node at the middle
-of each pin strap and reads 3.45% and 3.43% there (top-signoff-3). The top is
-0.009% over its share on VDD, and the summed drop meets the limit on both
-rails. All drop figures are estimates.
+The partition's figure is from part-signoff-5, worst at the clock buffer of
+syndrome bank 1. The top's is from ``make check-ir-top`` on top-route-4,
+which spreads the power of each partition and of each output buffer macro
+over its own supply pins (M6 for a partition, M4 for a macro). Its worst is
+on the pins of output buffer bank 0, and the partitions' pins read 0.87% and
+1.05%. ``signoff run`` feeds each partition's power through one node at the
+middle of each pin strap and reads 3.45% and 3.43% there (top-signoff-4).
+The top meets its share with 0.014% to spare on VDD, and the summed drop
+meets the limit on both rails. All drop figures are estimates.
 
 Hand-off views
 --------------
@@ -245,48 +246,51 @@ top's func SDC view gives the same worst slack as the source SDC in func mode
 Timing through the partition's model
 ------------------------------------
 
-On top-route-3 the model passes setup (+5.9 ps) and hold (+1.8 ps at FF)
-while flat timing misses setup by 14.2 ps at SS and hold by 4.1 ps at SS and
-19.3 ps at FF, on the same parasitics. The model keeps one clock-to-output
-arc a pin, from the slowest path behind it, so it hides the partitions'
-earlier outputs, and flat timing puts their registers 28 to 76 ps ahead of
-the top's at SS. The table below compares the two on the earlier layout.
-
 Sign-off times the top with each partition as its timing model, while the
-project's flat timing (``make flat-timing``) reads the partitions' own
-netlists and parasitics. Both ran on the same layouts: top-signoff-1 on
-top-route-1 with the views of part-route-2, and flat timing on the netlists
-and parasitics of top-signoff-1 and part-signoff-2.
+project's flat timing (``make flat-timing``) reads both levels' netlists and
+joins the partition's parasitics into the top's at every boundary net
+(``flow/checks/stitch_spef.py``). Both ran on the same layouts: top-signoff-4
+on top-route-4 with the views of part-eco-3, and flat timing on the netlists
+and parasitics of top-signoff-4 and part-signoff-5.
 
 =========================  ===================  ===========  ==========  =============================================
 Check                      Through the model    Flat         Difference  Worst path
 =========================  ===================  ===========  ==========  =============================================
-func SS setup, registers   -54.2 ps             -10.9 ps     43.3 ps     ``u_part3`` ``ul_status[13]`` to
-                                                                         ``u_return.high_status[13]``
-func SS setup, outputs     -350.8 ps            no path      none        ``u_part3/scan_out[0]`` to ``scan_out[0]``
-func SS hold               +8.2 ps              +8.2 ps      0           top's own registers
-func FF setup, registers   +184.9 ps            +184.9 ps    0           output buffer to ``out_data``
-func FF setup, outputs     -35.6 ps             no path      none        ``u_part3/scan_out[0]`` to ``scan_out[0]``
-func FF hold               -10.1 ps             -10.1 ps     0           ``u_output.u_bank0_high`` write data
-shift SS setup             +4,869.2 ps          +4,884.3 ps  15.1 ps     ``ring_in_valid`` to ``ring_out_data[11]``
-shift FF hold              -10.1 ps             -10.1 ps     0           ``u_output.u_bank0_high`` write data
+func SS setup              +5.3 ps              +0.3 ps      5.0 ps      model: output buffer to ``out_data[18]``;
+                                                                         flat: ``ld_data[118]`` into P3
+func SS hold               +24.7 ps             +24.7 ps     0           top's own registers
+func FF setup              +257.3 ps            +245.2 ps    12.1 ps     output buffer to ``out_data``
+func FF hold               +5.0 ps              +5.0 ps      0           ``u_input.deal_data[98]`` to
+                                                                         ``u_input.stage3_data[98]``
+shift SS setup             +4,960.0 ps          +4,960.0 ps  0           ring paths
+shift SS hold              +24.7 ps             +21.8 ps     2.9 ps      top's own registers
+shift FF hold              +5.0 ps              +5.0 ps      0           top's own registers
 =========================  ===================  ===========  ==========  =============================================
 
-The model gives one arc from ``clk`` to each output pin, the slowest path
-behind that pin as the partition's own session timed it, with an ideal clock
-edge at the clock pin and without the top's wires. Its table gives about
-519 ps to ``ul_status[13]`` at the 2.85 fF that the top puts on the pin, and
-sign-off derates the arc by 5% as one cell delay, to 545.1 ps. From the
-top's last clock buffer before P3 to the pin this takes 546.9 ps through the
-model, and 511.6 ps in flat timing, where every cell and net is derated in
-place. The model also keeps the arc from ``clk`` to ``scan_out``, which was
-written with ``scan_en`` free. In func, ``scan_en`` is 0 and the partition's
-``scan_out`` is a constant, so flat timing has no such path, and the
--350.8 ps of sign-off is not a path of the layout. Where a path lies in the
-top's own logic, both give the same figure.
+Where a path lies in the top's own logic, both give the same figure. Paths
+into a partition are optimistic through the model. The view's input checks
+are scalar figures taken with an ideal edge at the pin, and through them the
+top's driver does not see the partition's own wire from the pin inwards. On
+top-route-4 before its ECO stage, ``ld_data[97]`` into P3 passed by 34.2 ps
+through the model and missed by 36.2 ps flat, so the top's ECO stage adds
+40 ps of setup margin at the partitions' inputs (``runs/top-route-4.rst``).
+The view's clock latency (308.3 ps at SS from the pin) and flat timing
+agree within about 5 ps once the boundary nets are joined. Without the join,
+flat timing had been optimistic by up to 20 ps on the clock stage into each
+partition.
 
-The cause of the 15.1 ps in shift was not traced. Flat timing was not run at
-TT.
+The model also gives one arc from ``clk`` to each output pin, the slowest
+path behind that pin as the partition's own session timed it, and sign-off
+derates that arc by 5% as one cell delay. On top-route-1, with the views of
+part-route-2, the arc to ``ul_status[13]`` took 546.9 ps from the top's last
+clock buffer before P3 through the model and 511.6 ps in flat timing
+(without the join), where every cell and net is derated in place. The model
+also keeps the arc from ``clk`` to ``scan_out``, which was written with
+``scan_en`` free. In func, ``scan_en`` is 0 and the partition's ``scan_out``
+is a constant, so flat timing has no such path. Since the top's chains end
+on its own flops, no such path reaches a port.
+
+Flat timing was not run at TT.
 
 Estimates
 ---------
@@ -305,13 +309,14 @@ Not checked
   empty cells, so DRC and LVS do not see inside them.
 * LVS traced the metal to the cells' pins, since the kit has no LVS deck.
   DRC ran the kit's deck on 52 of the partition's 256 windows and
-  on 361 of the top's 1,802 windows (part-signoff-2, top-signoff-1).
+  on 361 of the top's 1,802 windows (part-signoff-5, top-signoff-4).
 * The drop analysis is static, with ideal supplies at the bump points.
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* The top is not signed off. One slew pin, its drop and the partition's
-  level are open in top-signoff-3, flat timing misses setup by 14.2 ps and
-  hold by 19.3 ps, and each stands in ``signoff/pending``.
-* The top's insertion delay is about 533 ps at SS (top-signoff-3), since its
-  tree waits at its root for the partitions' registers.
+* The top is not signed off. Its drop stands open in ``signoff/pending`` as
+  a fault of the sign-off command's drop analysis, which feeds each
+  partition's power through one node a pin strap; ``check-ir-top`` stands
+  in (2.236% VDD against 2.25%).
+* The top's insertion delay is about 511 ps at SS (top-signoff-4), since
+  its tree waits at its root for the partitions' registers.

@@ -46,6 +46,14 @@ top-signoff-2            hpcd       signoff run        +5.1    0            +3.2
 top-route-3              hpcd       global route       +4.6    0            +11.8  0         not run   104,428 um2, 60%
 top-route-3              hpcd       detailed route     +5.9    0            +1.8   0         0 router  104,428 um2, 60%
 top-signoff-3            hpcd       signoff run        +5.9    0            +1.8   0         not run   2,608 um2 of cells
+part-eco-3               hpcd_part  threshold swaps    +6.1    0            +8.4   0         0 router  12,476 um2, 53%
+part-signoff-4           hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
+part-signoff-5           hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
+top-route-4              hpcd       clock tree         -986.3  -0.986       +10.4  not run   not run   104,195 um2, 60%
+top-route-4              hpcd       global route       +3.4    0            +11.1  0         not run   104,420 um2, 60%
+top-route-4              hpcd       detailed route     -9.9    -0.031       +0.9   0         0 router  104,420 um2, 60%
+top-route-4              hpcd       trim and swaps     +5.3    0            +0.7   0         0 router  104,420 um2, 60%
+top-signoff-4            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -78,5 +86,10 @@ records the rebuild that top-signoff-2 called for and its sign-off
 (top-signoff-3), and ``part-eco-2.rst`` an ECO attempt with sizing on the
 partition that was not adopted. part-signoff-3 is the partition's whole
 sign-off under the 0.75% drop share: SIGNOFF OPEN, 28 checks passed, setup
--0.4 ps pending. ``hpcd_route.png`` is the routed top of top-route-3.
+-0.4 ps pending. ``part-eco-3.rst`` records the register swaps that met
+it; part-signoff-4 failed only on that pending row, and part-signoff-5, the
+whole run repeated without it, is SIGNOFF PASS. ``top-route-4.rst`` records
+the top's tree aimed at the partition view's latency and trimmed at the ECO
+stage, the stitched flat timing, and its sign-off (top-signoff-4).
+``hpcd_route.png`` is the routed top of top-route-4.
 
