@@ -54,6 +54,7 @@ top-route-4              hpcd       global route       +3.4    0            +11.
 top-route-4              hpcd       detailed route     -9.9    -0.031       +0.9   0         0 router  104,420 um2, 60%
 top-route-4              hpcd       trim and swaps     +5.3    0            +0.7   0         0 router  104,420 um2, 60%
 top-signoff-4            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
+top-signoff-5            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -90,6 +91,8 @@ sign-off under the 0.75% drop share: SIGNOFF OPEN, 28 checks passed, setup
 it; part-signoff-4 failed only on that pending row, and part-signoff-5, the
 whole run repeated without it, is SIGNOFF PASS. ``top-route-4.rst`` records
 the top's tree aimed at the partition view's latency and trimmed at the ECO
-stage, the stitched flat timing, and its sign-off (top-signoff-4).
+stage, the stitched flat timing, and its sign-off (top-signoff-4, whose
+mutants could not start, and top-signoff-5, the whole run repeated: SIGNOFF
+OPEN on the drop's ``tool:`` row alone).
 ``hpcd_route.png`` is the routed top of top-route-4.
 

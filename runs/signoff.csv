@@ -26,7 +26,7 @@ hpcd_part,exceptions,2
 hpcd_part,hold_slack_ns,0.008432
 hpcd_part,period_ns,0.941
 hpcd_part,power_mw,66.9521
-hpcd_part,setup_slack_ns,-0.00043
+hpcd_part,setup_slack_ns,0.006128
 hpcd_part,synth_cells,64377
 hpcd_part,timed_endpoints,30634
 hpcd_part,wire_length_um,477206

@@ -71,3 +71,26 @@ trimmed column is top-signoff-4 and the flat check on its parasitics. Flat
 timing passes in func and shift at SS and FF, but only by 0.3 ps on
 ``ld_data[118]`` into P3, so the margin into the partitions leaves little to
 spare.
+
+Sign-off
+--------
+
+``signoff run signoff/hpcd.toml -j 8 --record`` (top-signoff-4) passed 27
+checks. Its ``mutants`` check did not run, since the bench's script could not
+be started::
+
+    ERROR mutants      0 of 1 items passed, 1020 s
+            error run: the bench did not start: prlimit: failed to execute /var/cache/hpcd-build/signoff/hpcd/mutants/bench0/test=passes.sh: Text file busy
+
+The whole run was repeated unchanged at ``-j 6`` (top-signoff-5), and
+``mutants`` passed there (27 of 30, control 14 of 20, the survivors of
+top-signoff-2)::
+
+    SIGNOFF OPEN hpcd (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one open item is the drop that ``signoff run`` reads at the partitions'
+lumped supply nodes (3.45% and 3.43%), a ``tool:`` row. ``make
+check-ir-top``, which spreads the partitions' and macros' power over their
+own pins, reads 2.236% VDD and 1.164% VSS, and the summed drop with the
+partition's 0.636% and 0.642% is 2.872% and 1.806%. DRC passed on 361 of
+1,802 windows, and the port registers lie within 21.2 ps of the mean clock.

@@ -12,67 +12,61 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of run top-route-3: the equalizer tile's
+The picture is the routed top of run top-route-4: the equalizer tile's
 notch in the north-west, P0, P1 and P2 along the south arm, P3 in the east
 arm beside the hub with its two output buffer stacks, and the output strip on
 the west edge. `runs/hpcd_part_place.png` shows the placed partition.
 
-**The design is not signed off.** Both levels are routed and streamed to
-GDS, and `signoff run` has been run on each. The partition's verdict is
-SIGNOFF OPEN (part-signoff-3): 28 checks pass and setup misses by 0.4 ps on
-one endpoint. The top's last run (top-signoff-3) passes timing in every mode,
-port clock skew, equivalence with the synthesized netlist and with the RTL,
-gate-level simulation, crossings, routing and LVS, and is open on one slew
-pin, on its drop and on the partition's level. Each open item stands in
-`signoff/pending` with its figure and cause. No release has been cut.
+**The design is not signed off.** The partition is signed off: its whole
+`signoff run` gives SIGNOFF PASS (part-signoff-5). The top's whole run
+(top-signoff-5) gives SIGNOFF OPEN: 28 checks pass, among them slack,
+clocks, electrical, equivalence with the RTL, gate-level simulation,
+mutants, coverage, DRC, LVS and the partition's level. Its one open item
+is the static drop, which the sign-off command measures with each partition's whole power fed through one
+node at the middle of each pin strap. That is a fault of the command's
+analysis, so it stands in `signoff/pending` as a `tool:` row, and the
+project's `make check-ir-top`, which spreads that power over the pins,
+stands in for it and passes at 2.236% against 2.25%. No release has been cut.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | -0.4 ps on one endpoint (after 69 threshold voltage swaps) | part-signoff-3 |
-| Core clock at SS, top | 941 ps, setup met | +5.9 ps on the partitions' timing views, func and shift | top-signoff-3 |
-| Hold at FF | met | partition +8.4 ps; top +1.8 ps | part-signoff-3, top-signoff-3 |
-| Flat timing of both levels | met | func SS setup -14.2 ps, hold -4.1 ps at SS and -19.3 ps at FF | flat-timing on top-signoff-3 and part-signoff-3 |
-| Port clock skew | within 47 ps of the mean | partition met; top 26.8 ps | part-signoff-3, top-signoff-3 |
-| Slew, capacitance, fanout | Liberty's limits | partition met; top 1 pin over 320 ps at SS (343 ps) | part-signoff-3, top-signoff-3 |
+| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | part-signoff-5 |
+| Core clock at SS, top | 941 ps, setup met | +5.3 ps on the partitions' timing views, func and shift | top-signoff-4 |
+| Hold at FF | met | partition +8.4 ps; top +5.0 ps | part-signoff-5, top-signoff-4 |
+| Flat timing of both levels | met | func SS setup +0.3 ps, FF hold +5.0 ps; shift met; the partitions' parasitics joined into the top's | flat-timing on top-signoff-4 and part-signoff-5 |
+| Port clock skew | within 47 ps of the mean | partition met; top 21.2 ps | part-signoff-5, top-signoff-4 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels | part-signoff-5, top-signoff-4 |
 | Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | bench |
 | Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | bench, gatesim |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 3.45% and 3.43% by `signoff run` at the partitions' supply nodes, 2.26% and 1.20% by `check-ir-top` with the partitions' power spread along their pins; summed 2.90% and 1.84% (VDD, VSS), estimates | part-signoff-3, top-signoff-3, check-ir-top, check-ir |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 2.236% and 1.164% by `check-ir-top`, which spreads each partition's and each output buffer macro's power over its own pins (`signoff run` reads 3.45% and 3.43% at its one node a partition pin strap, a `tool:` row); summed 2.872% and 1.806% (VDD, VSS), estimates | part-signoff-5, top-signoff-4, check-ir-top, check-ir |
 | Partition utilization | 52% | 52.0% (cells and macros over the core) | part-route-2, floorplan check |
 | Equalizer tile | about a quarter of the box | 24.0% | floorplan check |
 | Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 59% of its derated tracks | top-route-2, floorplan check |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | part-signoff-3, top-signoff-3 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | part-signoff-5, top-signoff-4 |
 | Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check |
-| SLVT share | at most 32% | partition 13.6%, top 0.7% of the standard cells, routed | check-slvt on part-route-2 and top-route-2 |
+| SLVT share | at most 32% | partition 13.6%, top 0.5% of the standard cells, routed | check-slvt on part-eco-3 and top-route-4 |
 | Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,243 at the top (DECODERS = 2) | synthesis |
-| Coverage on RTL | 90% of lines and branches | 99.7% of lines and 97.1% of branches at the top, and the partition's bar passes | top-signoff-2, CI |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | top-signoff-2, part-signoff-3 |
-| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift |
-| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.8 mW (estimates) | part-signoff-3, top-signoff-3 |
+| Coverage on RTL | 90% of lines and branches | the bars pass at both levels | top-signoff-4, part-signoff-5 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | top-signoff-5, part-signoff-5 |
+| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift on part-eco-3 and top-route-4 |
+| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | part-signoff-5, top-signoff-4 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
-timing row. The kit's DRC deck passed on both levels, on 52 of the
-partition's 256 windows (part-signoff-3) and on 361 of the top's 1,802
-windows for the layout of top-route-2; the run for top-route-3 is recorded in
-`runs/top-route-3.rst`. The macros have no layout in the platform, so both
-GDS files hold them as empty cells.
+timing row; `doc/integration.rst` compares the two. The kit's DRC deck
+passed on both levels, on 52 of the partition's 256 windows (part-signoff-5)
+and on 361 of the top's 1,802 windows (top-signoff-4). The macros have no
+layout in the platform, so both GDS files hold them as empty cells.
 
-Still open, each in `signoff/pending`:
-
-- The partition's setup of -0.4 ps. An ECO with one larger cell met it on the
-  resizer's estimate, but the detailed router would not route its two nets
-  within 22 GB (`runs/part-eco-2.rst`).
-- The top's drop. `signoff run` feeds each partition's 67 mW through one
-  node at the middle of each pin strap (a `tool:` row); the project's
-  `check-ir-top`, which stands in, still reads 2.26% against 2.25% at an
-  output buffer macro fed the same way.
-- One slew pin at the top, and flat timing, where the partitions' registers
-  are clocked 28 to 76 ps ahead of the top's at SS.
+Still open, in `signoff/pending`, is the top's drop as measured by `signoff
+run`, a `tool:` row. Flat timing passes by only 0.3 ps on `ld_data[118]`
+into P3. The partition's view is optimistic on paths into the partitions, so
+the top's ECO stage aims 40 ps beyond it there (`runs/top-route-4.rst`).
 
 ## RTL freeze
 
@@ -117,7 +111,7 @@ hold 1.5 times that, which both levels meet.
 | `make part-place`, `make part-cts`, `make part-grt`, `make part-route`, `make part-eco`, `make part-final`, `make part-views` | the partition's flow stages to GDS and its hand-off views; each reruns only when the content of its inputs or its command line changes |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's stages to GDS, against the routed partition's views |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
-| `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's power spread along its pins, the summed IR drop and flat timing |
+| `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's and macro's power spread over its pins, the summed IR drop, and flat timing with the partitions' parasitics joined into the top's |
 | `make views` | the hand-off views of both levels (see `doc/integration.rst`) |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates the bench vectors in `tests/cases/` |
@@ -127,8 +121,10 @@ hold 1.5 times that, which both levels meet.
 Set `THREADS` once for a build folder and keep it, since the thread count is
 part of each stage's command line. `ROUTE_THREADS` sets detailed routing
 alone, which holds about 25 GB at 12 threads on the partition, and
-`ECO_THREADS` the ECO stage. The ECO stage swaps cells to a faster threshold
-voltage on the extracted database and keeps every wire.
+`ECO_THREADS` the ECO stage. The ECO stage swaps cells to another threshold
+voltage on the extracted database and keeps every wire: at the top it first
+trims the clock skew between the top's registers and the partitions', then
+both levels repair setup and slew.
 
 `build/` may be a link to a folder outside the checkout. The flow reads a
 run-time copy of the ASAP7 platform in `build/platform/` without the
