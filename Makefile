@@ -50,23 +50,18 @@ ci-early: part-place top-synth
 	signoff run signoff/hpcd.toml --early $(TOP)/1_synth.v
 
 # every level through the flow as far as it goes, then the whole sign-off
-# and the project's own checks; every step runs, and any failure fails the target
-SIGNOFF_STEPS := \
-    "signoff run signoff/hpcd_part.toml -j $(SIGNOFF_CORES)" \
-    "signoff run signoff/hpcd.toml -j $(SIGNOFF_CORES)" \
-    "$(MAKE) check-slvt" "$(MAKE) check-ir-top" "$(MAKE) check-ir" "$(MAKE) flat-timing THREADS=1" \
-    "$(MAKE) scan-shift" "$(MAKE) four-state"
+# and the project's own checks; every step runs, and any failure fails the
+# target. flow/signoff.sh runs steps that read disjoint results side by side.
+# The partition's sign-off runs beside the top's route (12 threads) with its
+# 4 cores; the top's runs beside short checks only: at 6 cores it took 96 min
+# in top-signoff-5, and at 8 its mutants runner once failed to start a script
+# ("Text file busy", top-signoff-4).
+PART_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+TOP_SIGNOFF_CORES ?= 6
 
 signoff:
-	failed=0; \
-	$(MAKE) part-views part-check || failed=1; \
-	$(MAKE) top-final top-check || failed=1; \
-	$(MAKE) views || failed=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    $$step || { echo "failed: $$step"; failed=1; }; \
-	done; \
-	exit $$failed
+	env MAKE="$(MAKE)" PART_SIGNOFF_CORES=$(PART_SIGNOFF_CORES) TOP_SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) \
+	    bash flow/signoff.sh
 
 clean:
 	rm -rf build/*

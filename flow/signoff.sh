@@ -1,0 +1,74 @@
+#!/bin/bash
+# make signoff: every level through the flow, the whole sign-off run of each
+# level, then the project's own checks. Every step runs, and any failure
+# fails the whole.
+#
+# Steps that read disjoint results run side by side:
+# - the partition's sign-off reads only the partition's own results, so it
+#   runs beside the top's flow and views;
+# - the top's sign-off reads the partition's report, so it starts after it;
+# - the own checks that read only the final databases (SLVT share, scan
+#   shift, four-state) run beside the top's sign-off;
+# - those that read the top's sign-off reports (its drop, the summed drop,
+#   flat timing on its parasitics) run after it, the drop chain beside flat
+#   timing.
+# A step in the background writes its output to its own log under
+# build/signoff_logs, which is printed when the step ends.
+#
+# Settings (from the Makefile): MAKE, PART_SIGNOFF_CORES, TOP_SIGNOFF_CORES.
+set -u
+MAKE=${MAKE:-make}
+PART_CORES=${PART_SIGNOFF_CORES:?}
+TOP_CORES=${TOP_SIGNOFF_CORES:?}
+LOGS=build/signoff_logs
+mkdir -p "$LOGS"
+failed=0
+declare -A pids
+
+stamp() { date -u +%Y-%m-%dT%H:%M:%SZ; }
+
+# start NAME COMMAND...: in the background, output to its log
+start() {
+    local name=$1; shift
+    echo "== $(stamp) start $name: $*"
+    "$@" > "$LOGS/$name.log" 2>&1 &
+    pids[$name]=$!
+}
+
+# finish NAME: wait for it, print its log, note a failure
+finish() {
+    local name=$1 rc
+    wait "${pids[$name]}"; rc=$?
+    echo "== $(stamp) end $name (exit $rc); its output, from $LOGS/$name.log:"
+    cat "$LOGS/$name.log"
+    [ "$rc" -eq 0 ] || { echo "failed: $name"; failed=1; }
+}
+
+# run NAME COMMAND...: in the foreground
+run() {
+    local name=$1 rc; shift
+    echo "== $(stamp) start $name: $*"
+    "$@"; rc=$?
+    echo "== $(stamp) end $name (exit $rc)"
+    [ "$rc" -eq 0 ] || { echo "failed: $name"; failed=1; }
+}
+
+run part-flow $MAKE part-views part-check
+start part-signoff signoff run signoff/hpcd_part.toml -j "$PART_CORES"
+run top-flow $MAKE top-final top-check
+run views $MAKE views
+finish part-signoff
+
+start check-slvt $MAKE check-slvt
+# one make for both, since they share the scan netlists
+start scan $MAKE -k scan-shift four-state
+run top-signoff signoff run signoff/hpcd.toml -j "$TOP_CORES"
+finish check-slvt
+finish scan
+
+start drop $MAKE -k check-ir-top check-ir
+run flat-timing $MAKE flat-timing THREADS=1
+finish drop
+
+echo "== $(stamp) make signoff: $([ $failed -eq 0 ] && echo 'every step passed' || echo 'a step failed')"
+exit $failed
