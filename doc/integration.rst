@@ -5,8 +5,9 @@ Enderby-HPCD integration
 instances inside. The chip carries eight copies, one for each 100G lane, and
 each copy sits beside the equalizer tile of its own lane. The design is not
 signed off. Every figure below names the run that produced it (see the runs
-table), and figures of the top floorplan, clock tree and power grid will
-change with the closure runs of the top.
+table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
+part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``), so the
+figures of those runs and of their sign-off runs hold for the release.
 
 Placement on the chip
 ---------------------
@@ -237,11 +238,12 @@ mode variable nor the port budget helper that the source SDC reads. The port
 budgets in it count from the register that lay nearest the mean clock
 arrival in that database.
 
-The views were written from the databases of part-route-2 and top-route-1
-into a separate build folder, and a second ``make views`` found every view
-up to date. Read back on the top's database with the flow's parasitics, the
-top's func SDC view gives the same worst slack as the source SDC in func mode
-(setup -352.4 ps at SS and -35.4 ps at FF, hold +8.2 ps and -10.1 ps).
+Release 1.0 wrote every view into an empty build folder. Earlier, on the
+databases of part-route-2 and top-route-1, a second ``make views`` found
+every view up to date, and the top's func SDC view, read back on the top's
+database with the flow's parasitics, gave the same worst slack as the source
+SDC in func mode (setup -352.4 ps at SS and -35.4 ps at FF, hold +8.2 ps and
+-10.1 ps).
 
 Timing through the partition's model
 ------------------------------------

@@ -55,6 +55,8 @@ top-route-4              hpcd       detailed route     -9.9    -0.031       +0.9
 top-route-4              hpcd       trim and swaps     +5.3    0            +0.7   0         0 router  104,420 um2, 60%
 top-signoff-4            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
 top-signoff-5            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
+release-1.0              hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
+release-1.0              hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -94,5 +96,8 @@ the top's tree aimed at the partition view's latency and trimmed at the ECO
 stage, the stitched flat timing, and its sign-off (top-signoff-4, whose
 mutants could not start, and top-signoff-5, the whole run repeated: SIGNOFF
 OPEN on the drop's ``tool:`` row alone).
-``hpcd_route.png`` is the routed top of top-route-4.
+``release-1.0.rst`` records release 1.0, one ``make signoff`` from a clean
+clone of commit 8abbdcf with an empty build folder. It rebuilt both levels
+byte for byte as part-eco-3 and top-route-4 had left them.
+``hpcd_route.png`` is the routed top of top-route-4 and of release 1.0.
 

@@ -12,61 +12,79 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of run top-route-4: the equalizer tile's
-notch in the north-west, P0, P1 and P2 along the south arm, P3 in the east
-arm beside the hub with its two output buffer stacks, and the output strip on
-the west edge. `runs/hpcd_part_place.png` shows the placed partition.
+The picture is the routed top of release 1.0: the equalizer tile's notch in
+the north-west, P0, P1 and P2 along the south arm, P3 in the east arm beside
+the hub with its two output buffer stacks, and the output strip on the west
+edge. `runs/hpcd_part_place.png` shows the placed partition.
 
-**The design is not signed off.** The partition is signed off: its whole
-`signoff run` gives SIGNOFF PASS (part-signoff-5). The top's whole run
-(top-signoff-5) gives SIGNOFF OPEN: 28 checks pass, among them slack,
-clocks, electrical, equivalence with the RTL, gate-level simulation,
-mutants, coverage, DRC, LVS and the partition's level. Its one open item
-is the static drop, which the sign-off command measures with each partition's whole power fed through one
-node at the middle of each pin strap. That is a fault of the command's
-analysis, so it stands in `signoff/pending` as a `tool:` row, and the
-project's `make check-ir-top`, which spreads that power over the pins,
-stands in for it and passes at 2.236% against 2.25%. No release has been cut.
+**The design is not signed off.** Release 1.0 is commit 8abbdcf. One `make
+signoff` from a clean clone of it, with an empty build folder
+(`runs/release-1.0.rst`), gives SIGNOFF PASS for the partition and SIGNOFF
+OPEN for the top: every check of the top passes except the static drop,
+which the sign-off command measures with each partition's whole power fed
+through one node at the middle of each pin strap. That is a fault of the
+command's analysis, so it stands in `signoff/pending` as a `tool:` row, and
+the project's `make check-ir-top`, which spreads that power over the pins,
+stands in for it and passes at 2.236% against 2.25%. The project's own
+checks all pass in that run.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | part-signoff-5 |
-| Core clock at SS, top | 941 ps, setup met | +5.3 ps on the partitions' timing views, func and shift | top-signoff-4 |
-| Hold at FF | met | partition +8.4 ps; top +5.0 ps | part-signoff-5, top-signoff-4 |
-| Flat timing of both levels | met | func SS setup +0.3 ps, FF hold +5.0 ps; shift met; the partitions' parasitics joined into the top's | flat-timing on top-signoff-4 and part-signoff-5 |
-| Port clock skew | within 47 ps of the mean | partition met; top 21.2 ps | part-signoff-5, top-signoff-4 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels | part-signoff-5, top-signoff-4 |
+| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | release-1.0 |
+| Core clock at SS, top | 941 ps, setup met | +5.3 ps on the partitions' timing views, func and shift | release-1.0 |
+| Hold at FF | met | partition +8.4 ps; top +5.0 ps | release-1.0 |
+| Flat timing of both levels | met | func SS setup +0.3 ps, FF hold +5.0 ps; shift met; the partitions' parasitics joined into the top's | flat-timing in release-1.0 |
+| Port clock skew | within 47 ps of the mean | partition 21.7 ps; top 21.2 ps | release-1.0 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels | release-1.0 |
 | Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | bench |
 | Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | bench, gatesim |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 2.236% and 1.164% by `check-ir-top`, which spreads each partition's and each output buffer macro's power over its own pins (`signoff run` reads 3.45% and 3.43% at its one node a partition pin strap, a `tool:` row); summed 2.872% and 1.806% (VDD, VSS), estimates | part-signoff-5, top-signoff-4, check-ir-top, check-ir |
-| Partition utilization | 52% | 52.0% (cells and macros over the core) | part-route-2, floorplan check |
-| Equalizer tile | about a quarter of the box | 24.0% | floorplan check |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 2.236% and 1.164% by `check-ir-top`, which spreads each partition's and each output buffer macro's power over its own pins (`signoff run` reads 3.45% and 3.43% at its one node a partition pin strap, a `tool:` row); summed 2.872% and 1.806% (VDD, VSS), estimates | release-1.0 (sign-off, check-ir-top, check-ir) |
+| Partition utilization | 52% | 52.0% (cells and macros over the core) | floorplan check in release-1.0 |
+| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.0 |
 | Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 59% of its derated tracks | top-route-2, floorplan check |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | part-signoff-5, top-signoff-4 |
-| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check |
-| SLVT share | at most 32% | partition 13.6%, top 0.5% of the standard cells, routed | check-slvt on part-eco-3 and top-route-4 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.0 |
+| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.0 |
+| SLVT share | at most 32% | partition 13.6%, top 0.5% of the standard cells, routed | check-slvt in release-1.0 |
 | Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,243 at the top (DECODERS = 2) | synthesis |
-| Coverage on RTL | 90% of lines and branches | the bars pass at both levels | top-signoff-4, part-signoff-5 |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | top-signoff-5, part-signoff-5 |
-| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift on part-eco-3 and top-route-4 |
-| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | part-signoff-5, top-signoff-4 |
+| Coverage on RTL | 90% of lines and branches | the bars pass at both levels | release-1.0 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | release-1.0 |
+| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in release-1.0 |
+| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | release-1.0 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
 timing row; `doc/integration.rst` compares the two. The kit's DRC deck
-passed on both levels, on 52 of the partition's 256 windows (part-signoff-5)
-and on 361 of the top's 1,802 windows (top-signoff-4). The macros have no
+passed on both levels, on 52 of the partition's 256 windows and on 361 of
+the top's 1,802 windows (release-1.0). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
 Still open, in `signoff/pending`, is the top's drop as measured by `signoff
 run`, a `tool:` row. Flat timing passes by only 0.3 ps on `ld_data[118]`
 into P3. The partition's view is optimistic on paths into the partitions, so
 the top's ECO stage aims 40 ps beyond it there (`runs/top-route-4.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 8abbdcf. It was built from a clean clone with an empty
+build folder by
+
+    make signoff THREADS=8 ROUTE_THREADS=12 ECO_THREADS=10
+
+from 04:23 to 10:19 UTC on 2026-12-26 (`runs/release-1.0.rst`):
+
+    SIGNOFF PASS hpcd_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN hpcd (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+`lock` had nothing to compare in the clone. In the project's checkout on
+the same commit, `signoff run --only lock` passed for both levels. The
+hand-off views of both levels are written by that run into
+`build/hpcd_part/views/` and `build/hpcd/views/` (table in
+`doc/integration.rst`).
 
 ## RTL freeze
 
@@ -116,7 +134,7 @@ hold 1.5 times that, which both levels meet.
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates the bench vectors in `tests/cases/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
-| `make signoff` | every level through the flow as far as it goes, the whole `signoff run` of each level, then the project's own checks |
+| `make signoff` | every level through the flow as far as it goes, the whole `signoff run` of each level, then the project's own checks; the partition's sign-off runs beside the top's flow, and the checks that read only the final databases beside the top's sign-off (`flow/signoff.sh`, logs in `build/signoff_logs/`) |
 
 Set `THREADS` once for a build folder and keep it, since the thread count is
 part of each stage's command line. `ROUTE_THREADS` sets detailed routing
