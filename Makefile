@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF_CORES ?= 4
 
 .PHONY: test bench bench-top bench-part coverage coverage-top coverage-part mutants mutants-top mutants-part \

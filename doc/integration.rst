@@ -294,6 +294,75 @@ on its own flops, no such path reaches a port.
 
 Flat timing was not run at TT.
 
+Clock paths across the boundary
+-------------------------------
+
+Each partition's clock pin is fed by a separate trunk from the ``clk`` port
+(``clkbuf_macro_4`` for P0 up to ``clkbuf_macro_7`` for P3), and the trunks
+of P0 to P2 start with waiting buffers. The top's registers are clocked
+through the seven buffers that remain of the root delay line
+(``clock_delay_3`` to ``clock_delay_9``) and the top's tree behind it. The
+launch and capture clock paths of a path between a top register and a
+partition register therefore part at the ``clk`` port itself, and no buffer
+is common to both. At the port, sta removes no clock reconvergence
+pessimism (CRPR), although the driving cell of the constraints puts its
+late and early arrivals 2.6 ps apart at SS (9.4 and 6.8 ps) and 1.2 ps
+apart at FF (4.8 and 3.6 ps). The 5% derate on cells and nets is therefore
+charged on the whole of both clock paths.
+
+The table gives the worst path in func mode from a top register into each
+partition and from each partition to a top register, setup at SS and hold
+at FF. It comes from ``make boundary-clock`` on the sign-off netlists and
+stitched parasitics of release 1.0, in the same sta session as flat timing
+(``runs/boundary-clock-1.rst``). Clock arrivals count from the clock edge
+to the register's clock pin, late at launch and early at capture for setup,
+and the other way round for hold. The derate cost is the slack gained when
+every timing derate is set to 1.0 in the same session, on the same pins.
+The part on the clock paths is the gain from their derates alone, and the
+part on the data path is the rest. The last common pin is the ``clk`` port
+on all 16 paths. All figures are in ps.
+
+=====  ============  =====  ============  =============  ====  ===========  ========  =======
+Check  Path          Slack  Launch clock  Capture clock  CRPR  Derate cost  On clock  On data
+=====  ============  =====  ============  =============  ====  ===========  ========  =======
+setup  into P0       65.3   544.5         459.1          0     85.4         50.1      35.3
+setup  out of P0     373.4  522.8         481.4          0     72.8         50.2      22.6
+setup  into P1       166.2  544.5         466.8          0     81.4         50.5      30.9
+setup  out of P1     563.4  531.7         481.4          0     64.0         50.7      13.3
+setup  into P2       255.7  563.9         464.3          0     76.2         51.3      24.9
+setup  out of P2     416.5  528.5         481.7          0     70.1         50.5      19.6
+setup  into P3       0.3    563.9         466.7          0     88.6         51.4      37.2
+setup  out of P3     186.5  531.5         483.1          0     81.8         50.7      31.0
+hold   into P0       100.6  279.5         354.3          0     41.5         31.6      9.9
+hold   out of P0     93.9   292.4         334.8          0     39.2         31.3      7.8
+hold   into P1       65.3   290.2         342.4          0     38.4         31.6      6.8
+hold   out of P1     11.6   291.4         334.8          0     34.9         31.3      3.6
+hold   into P2       73.3   289.0         353.6          0     40.0         32.0      7.9
+hold   out of P2     48.7   306.0         334.7          0     36.6         32.0      4.5
+hold   into P3       101.2  288.9         348.2          0     40.9         31.8      9.1
+hold   out of P3     140.9  306.3         328.0          0     40.8         31.7      9.1
+=====  ============  =====  ============  =============  ====  ===========  ========  =======
+
+The worst setup path runs from ``ld_data[118]`` to P3's ``row_data[118]``.
+The derates cost it 88.6 ps against 0.3 ps of slack, and 51.4 ps of that
+is on its clock paths. The worst hold path runs from P1's ``status[11]`` to
+``u_return.low_status[11]``, where the derates cost 34.9 ps against 11.6 ps
+of slack, 31.3 ps of it on the clock paths.
+
+The clock part hardly changes from path to path (50.1 to 51.4 ps at SS,
+31.3 to 32.0 ps at FF), since it follows from the two insertion delays
+alone. It is the part of the cost that a later common point could return.
+The credit at a common pin is its late minus its early arrival, so every
+100 ps of clock delay shared by launch and capture returns about 10 ps at
+either corner. The top's paths into the output strip share the delay
+line as far as ``clock_delay_9`` and get 25.7 ps of credit there at SS
+(``u_output.fetched_bank`` to ``out_data[18]`` in the same flat timing
+report), and a boundary path that parted at that buffer would get about as
+much back. The whole clock part could come back only for two registers on
+one leaf buffer. The part on the data path (13.3 to 37.2 ps at SS) does not
+depend on the tree. Setup at FF, hold at SS and shift mode were not
+examined here.
+
 Estimates
 ---------
 

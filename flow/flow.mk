@@ -3,13 +3,14 @@
 # checkout gives every file a new date.
 
 BUILD_DIR ?= build
-THREADS ?= 4
+THREADS ?= 8
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR_TIMING ?= 1
-# detailed routing holds about 20 GB at 8 threads on the partition, so it
-# has a thread count of its own
-ROUTE_THREADS ?= $(THREADS)
-ECO_THREADS ?= $(ROUTE_THREADS)
+# Detailed routing holds about 25 GB at 12 threads on the partition, so it
+# has a thread count of its own. The defaults are the counts that every
+# recorded run used, and a stage reruns when its count changes.
+ROUTE_THREADS ?= 12
+ECO_THREADS ?= 10
 PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 # the partition's own modules, so that a change to a top-only file leaves
@@ -31,7 +32,7 @@ TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
 .PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place part-cts part-grt part-route part-eco part-final \
     part-views top-global-place part-lef part-lib \
-    part-check part-image top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-check top-image top-final-image \
+    part-check part-image part-final-image top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-check top-image top-final-image \
     flow-place flow-check
 
 # platform copy without the withdrawn fakeram_256x128
@@ -128,8 +129,13 @@ part-check: part-place
 
 part-image: part-place
 	@$(STAGE) $(PART)/image.stamp $(PART)/logs/image.log \
-	    $(PART_COMMON) $(PART)/3_place.stamp flow/image.tcl flow/image.py -- \
-	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/image.tcl
+	    $(PART)/3_place.stamp flow/picture.py -- \
+	    openroad -python -exit -no_init flow/picture.py $(PART)/3_place.odb $(PART)/3_place.png
+
+part-final-image: part-final
+	@$(STAGE) $(PART)/final_image.stamp $(PART)/logs/final_image.log \
+	    $(PART)/6_final.stamp flow/picture.py -- \
+	    openroad -python -exit -no_init flow/picture.py $(PART)/6_final.odb $(PART)/6_final.png
 
 # top, with the partition as a block
 top-synth: platform
@@ -161,15 +167,16 @@ top-place: top-global-place
 top-check: top-place
 	@env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/check_floorplan.tcl
 
+# the partitions are drawn from their own routed database
 top-final-image: top-final
 	@$(STAGE) $(TOP)/final_image.stamp $(TOP)/logs/final_image.log \
-	    $(TOP_COMMON) $(TOP)/6_final.stamp flow/image.tcl flow/image.py -- \
-	    env $(SETTINGS) LEVEL=hpcd IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl
+	    $(TOP)/6_final.stamp $(PART)/6_final.stamp flow/picture.py -- \
+	    openroad -python -exit -no_init flow/picture.py $(TOP)/6_final.odb $(TOP)/6_final.png $(PART)/6_final.odb
 
 top-image: top-place
 	@$(STAGE) $(TOP)/image.stamp $(TOP)/logs/image.log \
-	    $(TOP_COMMON) $(TOP)/3_place.stamp flow/image.tcl flow/image.py -- \
-	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/image.tcl
+	    $(TOP)/3_place.stamp flow/picture.py -- \
+	    openroad -python -exit -no_init flow/picture.py $(TOP)/3_place.odb $(TOP)/3_place.png
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \

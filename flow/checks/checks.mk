@@ -2,7 +2,7 @@
 # and fail when one is missing.
 
 BUILD_DIR ?= build
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 CHECK_DIR ?= $(BUILD_DIR)/checks
 CHECK_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR)
@@ -71,3 +71,22 @@ IR_TOP_DB ?= $(BUILD_DIR)/hpcd/6_final.odb
 
 check-ir-top:
 	env $(CHECK_ENV) DB=$(IR_TOP_DB) $(CHECK_OPENROAD) flow/checks/ir_top.tcl
+
+# clock paths of the worst paths across each partition's boundary, setup at
+# SS and hold at FF, with the pessimism credit and what the derates cost,
+# in flat timing's own session
+BOUNDARY_SPEF_DIR ?= $(CHECK_DIR)
+BOUNDARY_TARGETS := boundary-clock-func_ss boundary-clock-func_ff
+.PHONY: boundary-clock $(BOUNDARY_TARGETS)
+
+boundary-clock-func_ss: $(BOUNDARY_SPEF_DIR)/flat_SS.spef
+boundary-clock-func_ff: $(BOUNDARY_SPEF_DIR)/flat_FF.spef
+
+$(BOUNDARY_TARGETS): boundary-clock-func_%:
+	rm -f $(CHECK_DIR)/boundary_clock_func_$*.txt
+	env $(CHECK_ENV) MODE=func CORNER=$* \
+	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v PART_NETLIST=$(FLAT_PART)/layout/final.v \
+	    FLAT_SPEF=$(BOUNDARY_SPEF_DIR)/flat_$(call upper,$*).spef \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/checks/boundary_clock.tcl
+
+boundary-clock: $(BOUNDARY_TARGETS)

@@ -15,7 +15,7 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 The picture is the routed top of release 1.0: the equalizer tile's notch in
 the north-west, P0, P1 and P2 along the south arm, P3 in the east arm beside
 the hub with its two output buffer stacks, and the output strip on the west
-edge. `runs/hpcd_part_place.png` shows the placed partition.
+edge. `runs/hpcd_part_route.png` shows the routed partition of release 1.0.
 
 **The design is not signed off.** Release 1.0 is commit 8abbdcf. One `make
 signoff` from a clean clone of it, with an empty build folder
