@@ -180,3 +180,68 @@ that covers it, except where the fix column says otherwise.
      - minor
      - The README's freeze section records the change and its reason. The bounding box and the partitions are unchanged.
      - Floorplan check (``tile_share``).
+
+Power grid review
+-----------------
+
+The top's redesigned grid (the specification's Power section, and trial G2 of
+the run record top-grid-1) was checked against the requirements before the top
+is routed again. Every case below was worked through on the grid of the top's
+``2_2_pdn`` build from an empty top, on trial G2 and on the bumps that
+``make top-bumps`` wrote from that build. The deck's rules for M6 to M9 and V5
+to V8 were run on the supply shapes of that build with the partitions' M6 pins.
+The full ``signoff run`` of the rebuilt top (drc, routing, ir) was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - At the south edge pdngen adds a 0.5 um VDD strap on M8 (y = 2.106 to 2.606 um) and a 0.5 um VSS strap (y = 2.666 to 3.166 um), both about 507 um long and 60 nm apart. The deck needs 1 um there (M8.S.7, M8.S.8). They come with a 0.5 um VDD strap on M9 at x = 518.67 um, where the 21.276 um pitch leaves no room for a whole pair at the east edge. The shapes are the same in the ``2_2_pdn`` build and in trial G2. Release 1.0's grid has none of them. G2 ran only the ir check, which does not see spacing.
+     - serious
+     - The partitions' grid keeps only M7, and M8 runs over the whole core at the pins' 5.4 um pitch, so no partition grid cuts M8 short and pdngen adds no edge strap. One more M9 pair stands 9 um in from the east edge. On trial G5 of top-grid-1 the deck's M6 to M9 and V5 to V8 rules find only the stock AUX.2 classes.
+     - Trial G5 in ``runs/top-grid-1.rst``; the rebuilt top's ``signoff run`` drc.
+   * - 28
+     - One bump column stands in the middle of every channel (x = 182.30 and 352.51 um), because the columns are 42.552 um apart from the partitions' centre lines. The core's M8 reaches the channel's M9 of one rail only. Between y = 4 and 163 um the VDD strap at x = 183.80 um and the VSS strap at x = 351.01 um cross no M8. Their four VDD and four VSS bumps in the south arm have no V8 under the pad, and the nearest V8 lies 9.5 to 76.8 um away along the strap (for the bumps nearest the south edge, on the edge straps of case 27). Across those channels the south arm has a connected bump of that rail only every 85.1 um (x = 141.25 to 226.36 um for VDD, 308.46 to 393.56 um for VSS). ``bumps.tcl`` counts these bumps as 42.55 um apart. Both drop analyses include these sources and still pass in G2 (1.058% and 1.041%).
+     - minor
+     - M8 now crosses every channel, so every bump column has V8 of both rails under its pads. ``bumps.tcl`` fails on a pad that has no V8 of its own rail under it.
+     - ``make top-bumps``, and the rebuilt top's ``signoff run`` ir and ``check-ir-top``.
+   * - 29
+     - The last bump columns stand at x = 478.67 um (VSS) and 481.67 um (VDD), 41 to 44 um from the east edge. The pair at x = 499.94 and 502.94 um carries no bump. The north-east corner is 57.1 um from the nearest VSS bump at (478.67, 300.60), and the south-east corner is 52.4 um from the one at (478.67, 28.44). In release 1.0 these distances were 47.6 and 41.9 um. On VDD no point of the outline is more than 44.8 um from a bump, but on VSS the east edge strip is up to 57.1 um from one, against the specification's bump every 50 um. ``bumps.tcl`` checks only the gaps between bumps along a row or column, so it passes this grid.
+     - minor
+     - The outermost pair on each side carries bumps, with the new pair 9 um in from the east edge. ``bumps.tcl`` fails when any point of the core is more than 50 um from a bump of either rail, and starts the pad rows on the M8 pair that keeps that distance least (38.5 um on VDD, 42.8 um on VSS).
+     - ``make top-bumps``.
+   * - 30
+     - Pads of the two rails. In a column the VDD pad of one row faces the VSS pad of the next across 0.44 um, along 13 um of edge, and their centres are 16.71 um apart (VDD at (13.60, 50.88), VSS at (10.60, 67.32)). In release 1.0 the nearest pads of the two rails were diagonal neighbours, 0.44 um apart in x and in y (0.62 um corner to corner) and 23.25 um apart centre to centre. They were not the same case that the specification and top-grid-1 call "as before". ``bumps.tcl`` fails only where pads overlap.
+     - minor
+     - Pad rows are 21.6 um apart, so pads of the two rails face each other 2.9 um apart along a column (centres 18.9 um apart). The specification states both, and ``bumps.tcl`` fails where pads of the two rails come within 2 um.
+     - ``make top-bumps``; documents.
+   * - 31
+     - Spacing where the partition grid meets the core grid, in the via arrays and in the M7 centre pair. In the ``2_2_pdn`` build the deck's rules find nothing else beyond the stock V5.M6, V6.M7 and V7.M8 AUX.2 classes, which release 1.0 also shows. The partitions' 1.7 um M8 ends 9.8 to 14.5 um from the core's M8 in the channels and at the edges. P3's lowest M8 strap is 2.79 um above the core's VDD row at y = 166.52 to 168.52 um, and the partitions' highest M8 strap is 5.64 um below the core's VSS row at y = 163.52 um. The centre pair's 0.608 um is 19 times the 32 nm minimum (odd, so M7.W.3 passes) and below 0.640 um (M7.W.2), with a 72 nm gap. V6 and V7 cuts are at a 78 nm pitch and V8 cuts at 114 nm, and none is flagged.
+     - none
+     - None.
+     - The rebuilt top's ``signoff run`` drc.
+   * - 32
+     - M7 taken from the top's routing. Over each partition the centre pair takes 1.288 um of the 159.84 um width, which is about 20 of the 2,497 M7 tracks (0.8%). Release 1.0's routed top holds 23 M7 signal segments on 11 nets, and none of them lies within 32 nm of an M7 strap of the new grid.
+     - none
+     - None.
+     - The rebuilt top's global route (M7 use) and ``signoff run`` routing.
+   * - 33
+     - A floorplan change. ``pdn.tcl`` takes the M9 pitch from the centres of P0 and P1 alone. If a partition is moved off that lattice, for example P3 placed away from P2's column or one channel widened, ``bumps.tcl`` stops with "no M9 pair stands on the centre line". If the centre lines fall on pairs of both phases, it stops with "the partitions' centre lines fall on M9 pairs of both phases". A floorplan change cannot pass silently, except through the channel columns of case 28, whose connection depends on where the core's M7 falls in the channel.
+     - none
+     - None beyond case 28.
+     - ``make top-bumps``.
+   * - 34
+     - The trial as a predictor. The ``2_2_pdn`` build and G2 (the grid replaced on a copy of the routed release) hold the same M7, M8 and M9 shapes and the same cut counts (130,368 V6, 593,548 V7, 488,844 V8). Both drop analyses read only the supply nets and the instances' power, so G2's 1.058% (``signoff run`` ir) and 1.041% (``check-ir-top``) stand for the rebuilt top as long as the partition's and the SRAMs' power is unchanged. G2 does not cover spacing or routing (case 27).
+     - none
+     - None.
+     - The rebuilt top's ``signoff run`` ir and ``check-ir-top``.
+
+The grid was changed after this review in answer to cases 27 to 30. Cases 31
+to 34 were worked on trial G2, and the rebuilt top's ``signoff run`` answers
+them again for the grid as built.

@@ -669,7 +669,35 @@ for each 64x64 macro. A partition draws about 2.7 W/mm2 at the workload
 and its own drop is set by its M1 and M2 rails under the strongest clock
 buffers (0.64% in part-signoff-2), so it takes the larger share than first
 planned (0.5%). The top's drop comes from its bumps down to the partitions'
-M6 pins, and its grid has room to be built for its current. In the top analysis each partition is a load equal to the power
+M6 pins. In the top analysis each partition is a load equal to the power
 of its own signed-off run, drawn through its M6 supply pins, so the four
 partitions (about 25 mW each by the plan's density) are never left out. At
 most 32% of the cells at each level are SLVT.
+
+The sign-off analysis feeds a partition's 96 mA through the middle of each
+of its M6 pin straps, all on the partition's centre line, and an SRAM's
+through the middle of each of its M4 pin straps. The top's grid is built for
+that current as well as for current spread over the pins:
+
+* Over each partition M7 keeps the core's pairs of 0.544 um straps every
+  10.8 um, set 5.4 um either side of the centre line, and adds a VDD and a
+  VSS strap of 0.608 um that meet every pin strap within 0.34 um of the
+  centre line.
+* M8 runs over the whole core at the partition pins' pitch of 5.4 um, 1.7 um
+  wide with the deck's 1 um spacing, VSS just below and VDD just above each
+  pin pair of P0 to P2. P3 stands 4.32 um off that pitch, so its VDD pins
+  are about 1 um further from their M8.
+* M9 pairs stand every 21.276 um, an eighth of the partition pitch, so that
+  one pair lies on each partition's centre line, and one more pair stands
+  9 um in from the east edge.
+* Bumps stand on every second M9 pair, the centre-line pairs among them, and
+  on the outermost pairs, in rows 21.6 um apart with VDD and VSS in turn
+  along each column. Each rail has a bump every 42.55 um in x and 43.2 um in
+  y, no point of the core lies more than 42.8 um from a bump of either rail,
+  and pads of the two rails are at least 2.9 um apart (2 um is the least
+  that ``make top-bumps`` accepts). A column that falls outside the outline
+  gives its bumps to the next pair inside, which puts both rails over bank 0
+  of the output buffer beside the L's inner edge.
+
+The trials on the routed top of release 1.0 that led to this grid are in
+``runs/top-grid-1.rst``.

@@ -100,4 +100,14 @@ OPEN on the drop's ``tool:`` row alone).
 clone of commit 8abbdcf with an empty build folder. It rebuilt both levels
 byte for byte as part-eco-3 and top-route-4 had left them.
 ``hpcd_route.png`` is the routed top of top-route-4 and of release 1.0.
+``hpcd_part_route.png`` is the routed partition of release 1.0, drawn by
+``flow/picture.py`` (``make part-final-image``): standard cells in grey,
+SRAMs outlined in purple, the clock nets in blue, and the signal wire per
+1.46 um tile tinted in bands of 10 um/um2 from pale yellow (1 to 10) to dark
+red (over 50).
+``boundary-clock-1.rst`` records the clock paths of the worst paths across
+the partitions' boundary in release 1.0, and what the derates cost them.
+``top-grid-1.rst`` reads the drop of release 1.0 in both analyses
+(``ir/``, drawn by ``flow/ir_map.py``) and records the trials of the top's
+new grid.
 

@@ -136,10 +136,13 @@ hold 1.5 times that, which both levels meet.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make signoff` | every level through the flow as far as it goes, the whole `signoff run` of each level, then the project's own checks; the partition's sign-off runs beside the top's flow, and the checks that read only the final databases beside the top's sign-off (`flow/signoff.sh`, logs in `build/signoff_logs/`) |
 
-Set `THREADS` once for a build folder and keep it, since the thread count is
-part of each stage's command line. `ROUTE_THREADS` sets detailed routing
-alone, which holds about 25 GB at 12 threads on the partition, and
-`ECO_THREADS` the ECO stage. The ECO stage swaps cells to another threshold
+The defaults are `THREADS=8`, `ROUTE_THREADS=12`, `ECO_THREADS=10` and
+`TOP_SIGNOFF_CORES=6`, the counts of every recorded run, so a plain `make
+signoff` rebuilds the recorded figures. Set the counts once for a build
+folder and keep them, since the thread count is part of each stage's command
+line and routing at another count gives other wires. `ROUTE_THREADS` sets
+detailed routing alone, which holds about 25 GB at 12 threads on the
+partition, and `ECO_THREADS` the ECO stage. The ECO stage swaps cells to another threshold
 voltage on the extracted database and keeps every wire: at the top it first
 trims the clock skew between the top's registers and the partitions', then
 both levels repair setup and slew.
