@@ -385,9 +385,11 @@ Not checked
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* The top is not signed off. Its drop stands open in ``signoff/pending`` as
-  a fault of the sign-off command's drop analysis, which feeds each
-  partition's power through one node a pin strap; ``check-ir-top`` stands
-  in (2.236% VDD against 2.25%).
+* The top is not signed off. The grid of top-route-5 meets the drop in the
+  sign-off command (0.96% VDD, 0.82% VSS) and in ``check-ir-top`` (0.77%,
+  0.83%), and its whole sign-off run (top-signoff-6) failed only on two
+  pins over the slew limit. The ECO stage that fixes them, with flat setup,
+  was checked on a copy of that layout by the sign-off's slew, routing and
+  timing checks alone (``runs/top-route-5.rst``).
 * The top's insertion delay is about 511 ps at SS (top-signoff-4), since
   its tree waits at its root for the partitions' registers.

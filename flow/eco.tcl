@@ -86,7 +86,20 @@ puts "eco: $register_swaps registers swapped to a lower threshold voltage"
 # drivers of nets over the slew limit
 # Detailed routing can give a long net more slew than its global route
 # showed. Its driver takes the lower threshold voltage of the same outline,
-# which drives harder, where setup at SS and hold at FF stay met or no worse.
+# which drives harder, where the net's worst slew falls and setup at SS and
+# hold at FF stay met or no worse. The net may still be over the repair
+# limit, which lies well below the library's.
+proc net_slew {cell} {
+    set worst 0.0
+    foreach driver [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set worst [expr {max($worst, [get_property $pin $property])}]
+            }
+        }
+    }
+    return $worst
+}
 set slew_swaps 0
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 set drivers {}
@@ -108,11 +121,11 @@ foreach cell $drivers {
     if {[$master isBlock] || ![dict exists $faster_vt $suffix]} continue
     set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $suffix]][dict get $faster_vt $suffix]]
     if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
-    set violations [sta::max_slew_violation_count]
+    set slew [net_slew $cell]
     set setup [worst_slack -max -corner ss]
     set hold [worst_slack -min -corner ff]
     $inst swapMaster $faster
-    if {[sta::max_slew_violation_count] < $violations && [worst_slack -max -corner ss] >= min(0.0, $setup) \
+    if {[net_slew $cell] < $slew && [worst_slack -max -corner ss] >= min(0.0, $setup) \
             && [worst_slack -min -corner ff] >= min(0.0, $hold)} {
         incr slew_swaps
     } else {
@@ -120,6 +133,105 @@ foreach cell $drivers {
     }
 }
 puts "eco: $slew_swaps drivers of nets over the slew limit swapped to a lower threshold voltage"
+
+# buffers still over the slew limit
+# A buffer or inverter that the swaps leave over the slew limit takes the
+# next stronger cell of its family in place. The stronger cell
+# keeps the origin and grows to the right, so it must not be mirrored in x,
+# the row must be free beside it, and every wire end on its old pins must
+# land on the new ones, so that the routed wires stay as they are. Other
+# nets' wires over the added width are left to sign-off's router check.
+proc fits_in_place {inst master} {
+    if {[$inst getOrient] ni {R0 MX}} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set right [expr {$x + [$master getWidth]}]
+    set top [expr {$y + [$master getHeight]}]
+    set core [[ord::get_db_block] getCoreArea]
+    if {$right > [$core xMax]} {
+        return 0
+    }
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] < $top && [$box yMax] > $y} {
+            return 0
+        }
+    }
+
+    # wire ends inside the old outline, in the cell's own coordinates
+    set old_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set mterm [$master findMTerm [[$iterm getMTerm] getName]]
+        if {$mterm eq "NULL"} {
+            return 0
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT} continue
+            lassign [$decoder getPoint] px py
+            if {$px < [$old_box xMin] || $px > [$old_box xMax] || $py < [$old_box yMin] || $py > [$old_box yMax]} continue
+            set cx [expr {$px - $x}]
+            set cy [expr {[$inst getOrient] eq "MX" ? [$master getHeight] - ($py - $y) : $py - $y}]
+            set inside 0
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {$cx >= [$shape xMin] && $cx <= [$shape xMax] && $cy >= [$shape yMin] && $cy <= [$shape yMax]} {
+                        set inside 1
+                    }
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set upsized {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+-[0-9.e-]+ \(VIOLATED\)} $slew_report] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {$inst in $upsized || ![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> family drive tag]} continue
+        set stronger {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach candidate [$lib getMasters] {
+                if {[regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${tag}\$" [$candidate getName] -> other] && $other > $drive} {
+                    lappend stronger [list $other $candidate]
+                }
+            }
+        }
+        set slew [net_slew $cell]
+        set violations [sta::max_slew_violation_count]
+        set setup [worst_slack -max -corner ss]
+        set hold [worst_slack -min -corner ff]
+        foreach candidate [lsort -integer -index 0 $stronger] {
+            set bigger [lindex $candidate 1]
+            if {![fits_in_place $inst $bigger]} continue
+            $inst swapMaster $bigger
+            if {[net_slew $cell] < $slew && [sta::max_slew_violation_count] <= $violations \
+                    && [worst_slack -max -corner ss] >= min(0.0, $setup) \
+                    && [worst_slack -min -corner ff] >= min(0.0, $hold)} {
+                lappend upsized $inst
+                puts [format "eco: %s from %s to %s in place, %.1f to %.1f ps" [$inst getName] [$master getName] \
+                    [$bigger getName] $slew [net_slew $cell]]
+                break
+            }
+            $inst swapMaster $master
+        }
+    }
+}
+puts "eco: [llength $upsized] drivers of nets over the slew limit made stronger in place"
 
 set swaps [open $build_dir/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
@@ -129,7 +241,7 @@ foreach inst [$block getInsts] {
     }
     set before [dict get $routed $name]
     if {$before ne [$inst getMaster]} {
-        if {[$before getWidth] != [[$inst getMaster] getWidth]} {
+        if {[$before getWidth] != [[$inst getMaster] getWidth] && $inst ni $upsized} {
             error "eco: $name changed from [$before getName] to [[$inst getMaster] getName] and its outline"
         }
         puts $swaps [list $name [[$inst getMaster] getName]]

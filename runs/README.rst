@@ -57,6 +57,14 @@ top-signoff-4            hpcd       signoff run        +5.3    0            +5.0
 top-signoff-5            hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
 release-1.0              hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
 release-1.0              hpcd       signoff run        +5.3    0            +5.0   0         0 rules   2,600 um2 of cells
+part-signoff-6           hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
+top-route-5              hpcd       placement          +55.7   0            -5.2   not run   not run   103,986 um2, 60%
+top-route-5              hpcd       clock tree         -986.3  -0.986       +10.4  not run   not run   104,195 um2, 60%
+top-route-5              hpcd       global route       +5.8    0            +12.0  0         not run   104,418 um2, 60%
+top-route-5              hpcd       detailed route     -23.3   -0.103       +2.2   0         0 router  104,418 um2, 60%
+top-route-5              hpcd       trim and swaps     +6.1    0            +2.2   0         0 router  104,418 um2, 60%
+top-signoff-6            hpcd       signoff run        +6.1    0            +2.3   0         0 rules   2,598 um2 of cells
+top-eco-5                hpcd       ECO on a copy      +6.1    0            +2.3   0         0 router  not counted
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -99,7 +107,6 @@ OPEN on the drop's ``tool:`` row alone).
 ``release-1.0.rst`` records release 1.0, one ``make signoff`` from a clean
 clone of commit 8abbdcf with an empty build folder. It rebuilt both levels
 byte for byte as part-eco-3 and top-route-4 had left them.
-``hpcd_route.png`` is the routed top of top-route-4 and of release 1.0.
 ``hpcd_part_route.png`` is the routed partition of release 1.0, drawn by
 ``flow/picture.py`` (``make part-final-image``): standard cells in grey,
 SRAMs outlined in purple, the clock nets in blue, and the signal wire per
@@ -109,5 +116,14 @@ red (over 50).
 the partitions' boundary in release 1.0, and what the derates cost them.
 ``top-grid-1.rst`` reads the drop of release 1.0 in both analyses
 (``ir/``, drawn by ``flow/ir_map.py``) and records the trials of the top's
-new grid.
+new grid. ``top-route-5.rst`` records the top rebuilt on that grid, the
+partition's sign-off run again (part-signoff-6, SIGNOFF PASS), the top's
+whole sign-off (top-signoff-6) and the ECO stage fixed after it, which ran
+on a copy of the routed database (top-eco-5). Its placement and tree are
+those of top-route-4, instance for instance. ``hpcd_route.png`` is now the
+routed top of top-route-5, drawn by ``flow/picture.py`` with the partitions
+from their own routed database: the top's clock tree in strong blue, the
+partitions' clock wires in light blue, partitions outlined in green, SRAMs
+in purple, and signal wire per 4.77 um tile in the same bands as the
+partition's picture.
 

@@ -107,7 +107,7 @@ release 1.0                            3.449% VDD, 3.431% VSS      2.236% / 1.16
 G1: partition M7 and M8                2.335% VDD (bank 0)         2.312% / 1.313%
 G2: G1, M9 pairs on the centre lines   1.058%                      1.019% / 1.041%
 G3: G2, core M8 at 4.86 um             0.794%                      not run
-G5: after review, see below            see below                   0.766% / 0.875%
+G5: after review, see below            0.956% (routed)             0.766% / 0.875%
 =====================================  ==========================  ==========================
 
 G1 brought the partitions' nodes from 15.8 to 24.1 mV down to 4.4 to
@@ -144,4 +144,4 @@ G5's first ``signoff run --only ir`` ran while the partition's own sign-off
 was being run again and its report was absent. The command then took the
 partitions as drawing nothing (38.1 mW in all against 305.9 mW) and passed
 without a note, so that run does not count. The routed top's sign-off gives
-G5's figures.
+G5's figures: 0.956% on VDD and 0.819% on VSS (``runs/top-route-5.rst``).

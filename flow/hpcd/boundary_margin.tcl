@@ -1,11 +1,11 @@
 # setup margin into the partitions
 # The partition's timing view gives each input one scalar setup figure,
 # taken with an ideal edge at the pin and without the wire inside the
-# partition on the top's driver. Flat timing of top-route-4 found paths into
-# P3's ld_ pins 40 ps worse than the view. For the swaps below, the checks at
-# the partitions' inputs therefore carry 40 ps more setup uncertainty, in this
-# session only.
-set boundary_margin 40.0
+# partition on the top's driver. Flat timing found paths into P3's ld_ pins
+# 40 ps worse than the view in top-route-4 and 48.6 ps worse in top-route-5.
+# For the swaps below, the checks at the partitions' inputs therefore carry
+# 50 ps more setup uncertainty, in this session only.
+set boundary_margin 50.0
 set boundary_pins [get_pins -quiet -filter "direction == input" u_part*/ld_*]
 proc boundary_slack {pins} {
     set path [find_timing_paths -to $pins -path_delay max -corner ss]
