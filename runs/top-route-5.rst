@@ -140,7 +140,9 @@ on that layout passed every one of those checks (setup +6.1 ps at SS, hold
 short or open). Flat timing on its parasitics (``make flat-timing``, ``FLAT_TOP`` set to
 that run) passed: func SS setup +6.1 ps and hold +19.1 ps, FF hold +2.3 ps
 in both modes, against -0.7 ps setup before the fix and +0.3 ps in release
-1.0. The drc, lvs,
+1.0. The worst hold at FF is a scan hop between two of the top's registers
+(``slot_format_error`` to ``u_input.beat[2]``'s scan input), +2.3 ps
+against +5.0 ps in release 1.0, and was not repaired. The drc, lvs,
 equivalence, gate-level and drop checks were not run on that layout. The
 fixed stage goes into the next whole ``make signoff``.
 
