@@ -134,7 +134,12 @@ rows 21.6 um apart (pads of the two rails 2.9 um apart), on the outermost
 pairs too, and ``bumps.tcl`` fails on a pad without its own V8, on pads of
 the two rails closer than 2 um, and on any point of the core more than
 50 um from a bump of either rail (38.5 um on VDD and 42.8 um on VSS here).
-That gives 80 VDD and 73 VSS bumps, against 94 and 76. The deck's rules on
+That gives 80 VDD and 73 VSS bumps, against 94 and 76. Each of the three
+new checks was seen to fail on a bad input: the pad rows' first phase left
+a point 51.0 um from a VSS bump before the phase was chosen, a bar of 3 um
+between pads failed on G5's 2.9 um, and a copy of G5 with the V8 arrays
+under one pad removed failed with "the VDD pad at (13.596, 19.335) has no
+V8 of its rail under it". The deck's rules on
 G5's supply shapes find only the via classes V5.M6.AUX.2, V6.M7.AUX.2 and
 V7.M8.AUX.2, which release 1.0's grid shows as well. The committed
 ``flow/hpcd/pdn.tcl`` built from an empty top gives G5's grid shape for
