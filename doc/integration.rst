@@ -3,11 +3,15 @@ Enderby-HPCD integration
 
 ``hpcd`` is delivered as a routed hard block with four ``hpcd_part``
 instances inside. The chip carries eight copies, one for each 100G lane, and
-each copy sits beside the equalizer tile of its own lane. The design is not
-signed off. Every figure below names the run that produced it (see the runs
+each copy sits beside the equalizer tile of its own lane. The design is
+signed off in release 1.1 (``runs/release-1.1.rst``), SIGNOFF PASS at both
+levels. Every figure below names the run that produced it (see the runs
 table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
-part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``), so the
-figures of those runs and of their sign-off runs hold for the release.
+part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``).
+Release 1.1 rebuilt the partition byte for byte as release 1.0 and the top
+as top-route-5 with the ECO of top-eco-5, so figures of the partition's
+earlier runs hold for both releases, and the top's figures from runs before
+top-route-5 describe release 1.0's grid.
 
 Placement on the chip
 ---------------------
@@ -385,11 +389,8 @@ Not checked
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* The top is not signed off. The grid of top-route-5 meets the drop in the
-  sign-off command (0.96% VDD, 0.82% VSS) and in ``check-ir-top`` (0.77%,
-  0.83%), and its whole sign-off run (top-signoff-6) failed only on two
-  pins over the slew limit. The ECO stage that fixes them, with flat setup,
-  was checked on a copy of that layout by the sign-off's slew, routing and
-  timing checks alone (``runs/top-route-5.rst``).
+* Hold at FF at the top is +2.3 ps in release 1.1 (+5.0 ps in release
+  1.0), on a top scan hop that hold repair at global routing left
+  unbuffered (``runs/release-1.1.rst``).
 * The top's insertion delay is about 511 ps at SS (top-signoff-4), since
   its tree waits at its root for the partitions' registers.

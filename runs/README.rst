@@ -65,6 +65,8 @@ top-route-5              hpcd       detailed route     -23.3   -0.103       +2.2
 top-route-5              hpcd       trim and swaps     +6.1    0            +2.2   0         0 router  104,418 um2, 60%
 top-signoff-6            hpcd       signoff run        +6.1    0            +2.3   0         0 rules   2,598 um2 of cells
 top-eco-5                hpcd       ECO on a copy      +6.1    0            +2.3   0         0 router  not counted
+release-1.1              hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
+release-1.1              hpcd       signoff run        +6.1    0            +2.3   0         0 rules   2,598 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -126,4 +128,8 @@ from their own routed database: the top's clock tree in strong blue, the
 partitions' clock wires in light blue, partitions outlined in green, SRAMs
 in purple, and signal wire per 4.77 um tile in the same bands as the
 partition's picture.
-
+``release-1.1.rst`` records release 1.1, one ``make signoff`` from a clean
+clone of commit 3bf22ed with an empty build folder: SIGNOFF PASS at both
+levels and every own check passed. It rebuilt the partition byte for byte
+as in release 1.0 and the top as top-route-5 with the ECO of top-eco-5, and
+it explains the top's lower hold margin at FF.

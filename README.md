@@ -20,63 +20,72 @@ tree is drawn in strong blue, the partitions' clock wires in light blue, and
 signal wire density in yellow to red. `runs/hpcd_part_route.png` shows the
 routed partition of release 1.0.
 
-**The design is not signed off.** Release 1.0 is commit 8abbdcf. One `make
-signoff` from a clean clone of it, with an empty build folder
-(`runs/release-1.0.rst`), gives SIGNOFF PASS for the partition and SIGNOFF
-OPEN for the top, whose static drop in `signoff run` read 3.45% against
-2.25%. The top's power grid has since been designed for the current that
-the partitions and SRAMs draw where that analysis feeds them
-(`runs/top-grid-1.rst`). On the rebuilt top (`runs/top-route-5.rst`) the
-drop is 0.96% on VDD and 0.82% on VSS, and the whole `signoff run` of the
-top passes every check but `electrical`, where two pins are 20 and 53 ps
-over the 320 ps slew limit (top-signoff-6). Flat timing of that layout
-also missed setup by 0.7 ps. The ECO stage now fixes both. On a copy of
-that routed layout its slew, routing, timing and clock checks pass, and
-flat setup is +6.1 ps, but the whole sign-off and a clean `make signoff` of
-this commit have not been run. The partition's sign-off of this build is
-SIGNOFF PASS (part-signoff-6).
+**The design is signed off.** Release 1.1 is commit 3bf22ed. One `make
+signoff` from a clean clone of it, with an empty build folder, gives
+SIGNOFF PASS for the partition and for the top, and every one of the
+project's own checks passes (`runs/release-1.1.rst`). The top's power grid
+was designed for the current that the partitions and SRAMs draw where the
+sign-off analysis feeds them (`runs/top-grid-1.rst`), which took the top's
+drop from 3.45% to 0.96% on VDD and from 3.43% to 0.82% on VSS. Release 1.0
+(commit 8abbdcf) was SIGNOFF OPEN at the top on that drop.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | release-1.0 |
-| Core clock at SS, top | 941 ps, setup met | +6.1 ps on the partitions' timing views, func and shift | top-signoff-6 |
-| Hold at FF | met | partition +8.4 ps; top +2.3 ps | part-signoff-6, top-signoff-6 |
-| Flat timing of both levels | met | func SS setup -0.7 ps in top-route-5, +6.1 ps after the ECO fix; FF hold +2.3 ps; shift met; the partitions' parasitics joined into the top's | flat-timing of top-route-5 and top-eco-5 |
-| Port clock skew | within 47 ps of the mean | partition 21.7 ps; top 21.3 ps | part-signoff-6, top-signoff-6 |
-| Slew, capacitance, fanout | Liberty's limits | partition met; top 2 pins over the 320 ps slew limit (373.4 and 340.1 ps), met after the ECO fix (301.0 ps at worst on those nets) | part-signoff-6, top-signoff-6, top-eco-5 |
+| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | release-1.1 |
+| Core clock at SS, top | 941 ps, setup met | +6.1 ps on the partitions' timing views, func and shift | release-1.1 |
+| Hold at FF | met | partition +8.4 ps; top +2.3 ps (+5.0 ps in release 1.0) | release-1.1 |
+| Flat timing of both levels | met | func SS setup +6.1 ps, hold +19.1 ps; FF hold +2.3 ps; shift SS hold +17.5 ps, FF hold +2.3 ps; the partitions' parasitics joined into the top's | flat-timing in release-1.1 |
+| Port clock skew | within 47 ps of the mean | partition 21.7 ps; top 21.3 ps | release-1.1 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels; top slew 315.3 ps at worst against 320 ps | release-1.1 |
 | Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | bench |
 | Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | bench, gatesim |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 0.956% and 0.819% in `signoff run`, 0.774% and 0.829% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.410% and 1.471% (VDD, VSS), estimates | part-signoff-6, top-signoff-6, check-ir-top and check-ir of top-route-5 |
-| Partition utilization | 52% | 52.0% (cells and macros over the core) | floorplan check in release-1.0 |
-| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.0 |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 0.956% and 0.819% in `signoff run`, 0.774% and 0.829% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.410% and 1.471% (VDD, VSS), estimates | release-1.1 |
+| Partition utilization | 52% | 52.0% (cells and macros over the core) | floorplan check in release-1.1 |
+| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.1 |
 | Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 59% of its derated tracks | top-route-2, floorplan check |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.0 |
-| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.0 |
-| SLVT share | at most 32% | partition 13.6%, top 0.4% of the standard cells, routed | check-slvt of top-route-5 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.1 |
+| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.1 |
+| SLVT share | at most 32% | partition 13.6%, top 0.5% of the standard cells, routed | check-slvt in release-1.1 |
 | Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,243 at the top (DECODERS = 2) | synthesis |
-| Coverage on RTL | 90% of lines and branches | the bars pass at both levels | release-1.0 |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | top-signoff-6, part-signoff-6 |
-| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift of top-route-5 |
-| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | part-signoff-6, top-signoff-6 |
+| Coverage on RTL | 90% of lines and branches | the bars pass at both levels (top lines 99.7%, branches 97.7%) | release-1.1 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | release-1.1 |
+| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in release-1.1 |
+| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | release-1.1 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
 timing row; `doc/integration.rst` compares the two. The kit's DRC deck
 passed on both levels, on 52 of the partition's 256 windows and on 361 of
-the top's 1,802 windows (part-signoff-6, top-signoff-6). The macros have no
+the top's 1,802 windows (release-1.1). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
-`signoff/pending` is empty. The ECO stage's fix for the top's slew and flat
-setup was checked on a copy of top-route-5 by the sign-off's electrical,
-routing, placement, slack, parasitics and clocks checks and by flat timing
-only (top-eco-5). Flat hold at FF is +2.3 ps, against +5.0 ps in release
-1.0. The partition's view is optimistic on paths into the partitions, so
-the top's ECO stage aims 50 ps beyond it there (`runs/top-route-5.rst`).
+`signoff/pending` is empty. Flat hold at FF is +2.3 ps, against +5.0 ps
+in release 1.0, on a scan hop inside the top that hold repair at global
+routing left unbuffered (`runs/release-1.1.rst`). The partition's view is
+optimistic on paths into the partitions, so the top's ECO stage aims 50 ps
+beyond it there (`runs/top-route-5.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit 3bf22ed. It was built from a clean clone with an
+empty build folder and an empty `HOME` by a plain
+
+    make signoff
+
+from 21:14 on 2026-12-26 to 02:34 UTC on 2026-12-27, 5 h 20 min
+(`runs/release-1.1.rst`):
+
+    SIGNOFF PASS hpcd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpcd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition came out byte for byte as in release 1.0. The hand-off views
+of both levels are written by that run into `build/hpcd_part/views/` and
+`build/hpcd/views/` (table in `doc/integration.rst`).
 
 ## Release 1.0
 
