@@ -10,17 +10,17 @@ with ``HOME`` set to an empty folder. The run started at
 2026-12-26 04:23:39 UTC and ended at 10:18:50 UTC (5 h 55 min), with exit code
 0.
 
-=====================  ========  ========  ======================================
-Step                   Start     End       Result
-=====================  ========  ========  ======================================
-partition flow, views  04:23:39  06:41:25  GDS and views, floorplan check passed
-partition sign-off     06:41:25  07:41     SIGNOFF PASS
-top flow               06:41:25  07:59:18  GDS, floorplan check passed
-views of both levels   07:59:18  08:07:26  written
-top sign-off           08:07:26  09:55:56  SIGNOFF OPEN on ir
-SLVT, scan, four-state 08:07:26  09:55:56  passed
-drop and flat timing   09:55:56  10:18:50  passed
-=====================  ========  ========  ======================================
+======================  ========  ========  ======================================
+Step                    Start     End       Result
+======================  ========  ========  ======================================
+partition flow, views   04:23:39  06:41:25  GDS and views, floorplan check passed
+partition sign-off      06:41:25  07:41     SIGNOFF PASS
+top flow                06:41:25  07:59:18  GDS, floorplan check passed
+views of both levels    07:59:18  08:07:26  written
+top sign-off            08:07:26  09:55:56  SIGNOFF OPEN on ir
+SLVT, scan, four-state  08:07:26  09:55:56  passed
+drop and flat timing    09:55:56  10:18:50  passed
+======================  ========  ========  ======================================
 
 The verdict lines::
 

@@ -9,17 +9,17 @@ folder. The run started at 2026-12-26 21:14:19 UTC and ended at
 2026-12-27 02:34:07 UTC (5 h 20 min), with exit code 0 and the line
 ``make signoff: every step passed``.
 
-=====================  ========  ========  ======================================
-Step                   Start     End       Result
-=====================  ========  ========  ======================================
-partition flow, views  21:14:19  23:30:36  GDS and views, floorplan check passed
-partition sign-off     23:30:36  00:18:57  SIGNOFF PASS
-top flow               23:30:36  00:43:00  GDS, floorplan check passed
-views of both levels   00:43:00  00:47:52  written
-top sign-off           00:47:52  02:10:48  SIGNOFF PASS
-SLVT, scan, four-state 00:47:52  02:10:48  passed
-drop and flat timing   02:10:48  02:34:07  passed
-=====================  ========  ========  ======================================
+======================  ========  ========  ======================================
+Step                    Start     End       Result
+======================  ========  ========  ======================================
+partition flow, views   21:14:19  23:30:36  GDS and views, floorplan check passed
+partition sign-off      23:30:36  00:18:57  SIGNOFF PASS
+top flow                23:30:36  00:43:00  GDS, floorplan check passed
+views of both levels    00:43:00  00:47:52  written
+top sign-off            00:47:52  02:10:48  SIGNOFF PASS
+SLVT, scan, four-state  00:47:52  02:10:48  passed
+drop and flat timing    02:10:48  02:34:07  passed
+======================  ========  ========  ======================================
 
 The partition's sign-off ended at 00:18:57 (its log's last write) and was
 collected when the views were done. The verdict lines::

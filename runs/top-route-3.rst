@@ -25,20 +25,20 @@ of its own, and ``mutants`` and ``coverage`` read only the RTL and bench,
 which did not change from top-signoff-2, where they passed (control mutants
 14 of 20, lines 99.7%).
 
-=================  =====================  =====================================================
-Check              top-signoff-2          top-signoff-3
-=================  =====================  =====================================================
-slack              met in every mode      met in every mode: setup +5.9 ps at SS, hold +1.8 ps
-                                          at FF
-clocks             met                    met, port-register skew 26.8 ps against 47 ps
-structure          1 undriven pin         met
-electrical         7 pins over 320 ps     1 pin over, 343 ps at ``_13179_/B``
-equiv, rtl         met                    met
-ir                 partitions left out    3.45% VDD, 3.43% VSS at the partitions' supply nodes
-gatesim, lvs,      met                    met
+==================  =====================  =====================================================
+Check               top-signoff-2          top-signoff-3
+==================  =====================  =====================================================
+slack               met in every mode      met in every mode: setup +5.9 ps at SS, hold +1.8 ps
+                                           at FF
+clocks              met                    met, port-register skew 26.8 ps against 47 ps
+structure           1 undriven pin         met
+electrical          7 pins over 320 ps     1 pin over, 343 ps at ``_13179_/B``
+equiv, rtl          met                    met
+ir                  partitions left out    3.45% VDD, 3.43% VSS at the partitions' supply nodes
+gatesim, lvs,       met                    met
 routing, crossings
-drc                met, 361 windows       in a run of its own (see below)
-=================  =====================  =====================================================
+drc                 met, 361 windows       in a run of its own (see below)
+==================  =====================  =====================================================
 
 ``equiv``, ``rtl``, ``slack`` and ``clocks`` fail only because the pending
 rows of top-signoff-1 had nothing left under them; those rows are removed.
