@@ -20,6 +20,7 @@
     "rtl/hpcd_part.v",
     "rtl/input_stage.v",
     "rtl/lookup_table.v",
+    "rtl/metal_revision.v",
     "rtl/mod255_add.v",
     "rtl/mod255_csa.v",
     "rtl/output_buffer.v",

@@ -43,6 +43,7 @@
       "rtl/frame_table.v",
       "rtl/hpcd.v",
       "rtl/input_stage.v",
+      "rtl/metal_revision.v",
       "rtl/output_buffer.v",
       "rtl/payload_packer.v",
       "rtl/reset_sync.v",

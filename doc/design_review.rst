@@ -245,3 +245,77 @@ The full ``signoff run`` of the rebuilt top (drc, routing, ir) was not run.
 The grid was changed after this review in answer to cases 27 to 30. Cases 31
 to 34 were worked on trial G2, and the rebuilt top's ``signoff run`` answers
 them again for the grid as built.
+
+Review of the changes in metal
+------------------------------
+
+The plan for spare cells, the metal revision and the metal-only ECO stage,
+in the document Changes in metal, was read against the requirements before
+any run by a reader who had no part in it. The
+cases were worked on release 1.1's placed databases with the spare step run
+on copies, and on the top synthesized with the revision register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - A spare flop with its clock pin tied low has an arrival of -INF. The partition copy has 92 of them among 7,357 register clock pins, so the mean register arrival that places the SRAMs' clock taps becomes -inf, every tap within 80 um costs infinity, and each SRAM clock buffer is hung on a tree net more than 80 um away. ``check_setup`` reports 92 unclocked register pins, which the sign-off command's ``constrained`` check does not allow.
+     - serious
+     - Spare flops are clocked from the core clock's root and become sinks of the tree. The clock aims of the tree step and of the final reports count only registers of a clock.
+     - ``check_setup`` on the partition copy with spares (clean); the partition's tree log; ``signoff run`` constrained.
+   * - 36
+     - The scan shift check requires every scan flop of the netlist on a chain: on the partition copy it fails with 7,257 flops on chains against 7,349 in the netlist.
+     - serious
+     - Spare flops are left off by name, counted, and a chain that holds one fails.
+     - ``make scan-shift``; the check seen to fail with a spare flop written into a chain.
+   * - 37
+     - The revision tie cells are named ``bit_tie\[3\].u_tie`` in the database, with escaped brackets, so the spare step finds no bit number and stops, and no tie high is placed.
+     - serious
+     - The step reads the escaped form and stops unless it finds exactly eight revision tie cells.
+     - The top's placement stage.
+   * - 38
+     - The router moves the wires of neighbours and clock trunks during an ECO even when they are FIXED or dont_touch, and ``frozen`` with ``base_layers``, ``pins`` and ``outline`` compares cells and fill, not wires, so a rerouted clock trunk would pass.
+     - serious
+     - Every net that the change list does not touch is held as a special net in a scratch session while the changed nets are routed, their wiring is spliced back, and the stage fails when any held net's wires differ from the pre-ECO database. ``frozen`` reports the nets rerouted.
+     - The metal ECO trial on the top.
+   * - 39
+     - The plan did not answer the mutant survivors, and the bench listed 0x04 among the unused addresses that must read zero, so a mutant that moves the revision's address survives, and the trial's bench would fail once a bit is set.
+     - serious
+     - The bench reads 0x04 as ``revision`` and expects the value of ``+revision`` (0 by default). Every survivor is named below with the test that kills it or the reason none can.
+     - ``+test=ring``; the mutant runs of both levels.
+   * - 40
+     - The hold fix rested on one path. On the routed top of release 1.1, 18 endpoints at FF are below 5 ps, 166 below 12 ps and 2,775 below 22 ps, so the loss from global routing to the extracted layout is common, and a 22 ps margin would buffer up to 2,742 endpoints.
+     - minor
+     - Every endpoint's hold was compared between global routing's estimate and the extracted layout. The margin is 18 ps, from the largest loss (12.8 ps) among the endpoints that end below 12 ps but one that started at 28.6 ps.
+     - The top's global route (hold buffers added) and flat timing at FF of release 1.2.
+   * - 41
+     - A group takes 7.02 um of row and 1.895 um2, not 5.67 um and 1.53 um2, and its tie net has more pins than stated.
+     - minor
+     - Corrected.
+     - Document.
+   * - 42
+     - ``insert_gate`` fed the first input, which for SDFHx1 is CLK, and named no output net, so two inverters in series could not be written ahead.
+     - minor
+     - ``-pin`` chooses the input, ``-net`` names the new net, and ``connect_pin`` moves a taken spare's pin, such as a flop's CLK onto a clock net.
+     - The trial's change list.
+   * - 43
+     - The new documents cited other documents by file name.
+     - minor
+     - They cite title and section.
+     - Documents.
+   * - 44
+     - The plan did not say how a partition ECO reaches the top, what the spare check does after an ECO, or the cause and bar of the view error.
+     - minor
+     - Stated in the plan.
+     - Document.
+   * - 45
+     - The SLVT check counts the spares as standard cells, which lowers the share by about 0.1 point.
+     - none
+     - None. Spares are cells of the layout.
+     - ``make check-slvt``.

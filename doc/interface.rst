@@ -129,6 +129,7 @@ Address    Name           Type  Function
                                 above 2 x DECODERS act as 2 x DECODERS
 0x02       snapshot       WO    a write copies every counter into the snapshot
 0x03       ring_status    RO    bit 0 config transfer pending, bit 1 snapshot busy
+0x04       revision       RO    bits 7:0 metal revision, 0x00 in release 1.2
 0x10-0x11  frames         RO    accepted frames, low and high half
 0x12-0x13  dropped        RO    frames dropped by an early ``in_sof``
 0x14-0x15  format_errors  RO    frames marked as format errors
@@ -144,6 +145,12 @@ four bits written, and the limit is applied to the core's copy. In
 ``ring_status``, bit 0 is set from a config write until the ring sees the
 acknowledge, and bit 1 is set from a snapshot write until the snapshot
 registers are loaded. A snapshot write while bit 1 is set makes one more copy.
+``revision`` names the metal revision of the layout. Each of its bits is
+driven by a tie cell of its own, and a metal-only change sets a bit by
+moving it to the tie high cell placed beside that tie cell (Changes in
+metal, section Metal revision).
+The base layers of release 1.2 read 0x00, and each later metal revision
+reads the value that its change list sets. Bits 15:8 read zero.
 Counters are 32 bits in the core domain and wrap. A frame is counted in failures, flips,
 backtracks and cutoffs when its status leaves the partition. Counter reads
 return the last snapshot.

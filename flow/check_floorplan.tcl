@@ -112,6 +112,7 @@ section routing_layers {
 
 section utilization {
     set cell_area 0.0
+    set spare_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -120,6 +121,9 @@ section utilization {
             set macro_area [expr {$macro_area + $area}]
         } else {
             set cell_area [expr {$cell_area + $area}]
+        }
+        if {[regexp {^(spare_|revision_high_)} [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
         }
     }
     set core_area 0.0
@@ -134,8 +138,8 @@ section utilization {
     if {[info exists utilization] && abs($percent - 100 * $utilization) > 5} {
         error [format "utilization %.1f%%, target %.0f%% within 5 points" $percent [expr {100 * $utilization}]]
     }
-    format "cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
-        $cell_area $macro_area $core_area $percent
+    format "cells %.0f um2 of which spares %.1f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%, %.2f%% without spares" \
+        $cell_area $spare_area $macro_area $core_area $percent [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]
 }
 
 section keep_outs {

@@ -74,7 +74,7 @@ proc sta_pin {term} {
 
 estimate_parasitics -placement
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend arrivals [get_property $pin arrival_max_rise]
     }

@@ -67,7 +67,7 @@ tee -file $build_dir/6_final_clock.rpt -append -quiet {report_clock_latency -inc
 
 # mean clock arrival at the registers at SS, which the level above aims at
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match ICG* $cell] && $cell ni $macro_names} {
         lappend arrivals [get_property $pin arrival_max_rise]

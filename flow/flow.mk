@@ -63,8 +63,10 @@ part-global-place: part-pdn
 
 part-place: part-global-place
 	@$(STAGE) $(PART)/3_place.stamp $(PART)/logs/3_place.log \
-	    $(PART_COMMON) $(PART)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl -- \
-	    env $(SETTINGS) LEVEL=hpcd_part PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) $(OPENROAD) flow/place.tcl
+	    $(PART_COMMON) $(PART)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl \
+	    flow/spares.tcl flow/spare_group.tcl flow/hpcd_part/spares.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd_part PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
+	    sh -c "$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/spares.tcl"
 
 part-cts: part-place
 	@$(STAGE) $(PART)/4_cts.stamp $(PART)/logs/4_cts.log \
@@ -161,8 +163,10 @@ top-global-place: top-pdn
 
 top-place: top-global-place
 	@$(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
-	    $(TOP_COMMON) $(TOP)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl flow/hpcd/scan_chains.tcl -- \
-	    env $(SETTINGS) LEVEL=hpcd sh -c "$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/hpcd/scan_chains.tcl"
+	    $(TOP_COMMON) $(TOP)/3_1_global_place.stamp flow/place.tcl flow/scan_stitch.tcl flow/hpcd/scan_chains.tcl \
+	    flow/spares.tcl flow/spare_group.tcl flow/hpcd/spares.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd sh -c "$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/hpcd/scan_chains.tcl && \
+	    $(OPENROAD) flow/spares.tcl"
 
 top-check: top-place
 	@env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/check_floorplan.tcl

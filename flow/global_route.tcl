@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 estimate_parasitics -global_routing
 set start [clock seconds]
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin $grt_hold_margin -verbose
 puts "global_route: timing repair took [expr {[clock seconds] - $start}] s"
 global_route -start_incremental
 detailed_placement

@@ -22,6 +22,12 @@ module ring_registers #(
 
     localparam [15:0] IDENTITY = 16'h4843;
 
+    wire [7:0] metal_revision_value;
+
+    metal_revision u_metal_revision (
+        .revision (metal_revision_value)
+    );
+
     assign config_write = write & (address == 8'h01);
     assign snapshot_write = write & (address == 8'h02);
 
@@ -60,6 +66,7 @@ module ring_registers #(
             8'h00: read_data = IDENTITY;
             8'h01: read_data = {12'd0, config_max_passes};
             8'h03: read_data = {14'd0, snapshot_busy, config_pending};
+            8'h04: read_data = {8'd0, metal_revision_value};
             default: begin
                 if (address[7:4] == 4'h1 && address[3:0] <= 4'hd) begin
                     read_data = snapshot[16 * address[3:0] +: 16];

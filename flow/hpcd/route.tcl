@@ -15,3 +15,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # over the global route's estimate in top-route-2, so repair here aims at
 # 200 ps against the library's 320 ps.
 set_max_transition 200 [current_design]
+
+# The wires extract faster than global routing estimates them, so hold at
+# FF falls from here to the routed top. In release 1.1 that loss was at most
+# 12.8 ps on the endpoints that ended below 12 ps, but for one scan_en path
+# that started at 28.6 ps, and a scan hop at +12.8 ps here ended at +2.3 ps.
+# An 18 ps margin keeps such endpoints at +5 ps or more.
+set grt_hold_margin 18

@@ -55,11 +55,12 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_PART_NETLIST) $(SC
 
 four-state: four-state-rtl four-state-netlist
 
-# the RTL instantiates the clock gate cell, so it takes the project's model
+# the RTL instantiates the clock gate and tie cells, so it takes the
+# project's models of them
 four-state-rtl:
 	@mkdir -p $(SCAN_DIR)
 	iverilog -g2012 -o $(SCAN_DIR)/four_state_rtl.vvp -s four_state_tb $(FOUR_STATE_RTL) \
-	    tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tests/scan/four_state_tb.v
+	    tb/models/ICGx1_ASAP7_75t_R.v tb/models/TIELOx1_ASAP7_75t_R.v $(MACRO_MODELS) tests/scan/four_state_tb.v
 	vvp -n $(SCAN_DIR)/four_state_rtl.vvp > $(SCAN_DIR)/four_state_rtl.log; status=$$?; \
 	    grep -E "^(PASS|FAIL)" $(SCAN_DIR)/four_state_rtl.log; exit $$status
 

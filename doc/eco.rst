@@ -1,0 +1,231 @@
+Changes in metal
+================
+
+The decoder is placed eight times on the chip, so once its base layers are
+fixed a change of function must be made in metal alone. Release 1.2 builds
+that in at both levels: groups of spare cells over the standard-cell area, a
+metal revision that software reads from the ring, and a flow stage that
+applies a change list to the routed database on spares and new wires only.
+
+Spare groups
+------------
+
+Every group holds the same fifteen cells, all at the regular threshold
+voltage (RVT). A spare flip-flop is the design's own scan flop, so an ECO
+can add a register of the same kind as its neighbours.
+
+=========  ==============  =====  ===============================================
+Instance   Cell            Count  Use
+=========  ==============  =====  ===============================================
+inv        INVx2           2      inverter, or the select inverter of a multiplexer
+buf        BUFx2           1      buffer, delay or repeater
+nand2      NAND2x1         2      NAND2
+nor2       NOR2x1          2      NOR2
+aoi21      AOI21x1         1      AND-OR-invert
+oai21      OAI21x1         1      OR-AND-invert
+xor2       XOR2x1          1      XOR2, or XNOR2 with an inverter
+ao22       AO22x1          1      2-to-1 multiplexer with one inverter on the select
+flop       SDFHx1          2      register (output QN)
+low        TIELOx1         1      holds every input of the group low
+high       TIEHIx1         1      a constant one for a change that needs it
+=========  ==============  =====  ===============================================
+
+The kit has no 2-input multiplexer cell, so the AO22 and an inverter of the
+group make one. Cells are named ``spare_G_ROLE`` (``spare_12_nand2_1``), and
+the tie net of group G is ``spare_G_low``, with 29 inputs on it. One group
+takes 7.02 um of row, 1.895 um2.
+
+A spare flop is clocked from the core clock's root net (``clk``), so the
+clock tree builder takes it as a sink like any other register. An ECO that
+uses it then needs no new clock wire, and the flop is balanced with its
+neighbours. With its clock pin tied, the timer would report it as an
+unclocked register, which the sign-off command's ``constrained`` check
+does not allow. Its D, SE and SI pins are tied low.
+
+Placement
+~~~~~~~~~
+
+Seeds stand on a square lattice over the core. Each seed moves to the logic
+cell nearest to it within half a pitch, or is dropped if there is none, so
+groups stand where the logic is and never over a macro, a keep-out or a
+partition. Groups are then added at the logic cell furthest from any group
+until every logic cell is within 20 um of one. A group's cells take the free
+sites nearest its anchor, in rows of either orientation, and the group
+spreads over about 4 um. Cells that the placer has already legalized do not
+move.
+
+=============  =====  ========  ===========  =====  ==========================
+Level          Pitch  Lattice   Added for    Cells  Share of the logic cells
+                      groups    the reach
+=============  =====  ========  ===========  =====  ==========================
+hpcd_part      22 um  49        0            735    1.20% of 61,470
+hpcd           30 um  39        5            660    4.81% of 13,728
+=============  =====  ========  ===========  =====  ==========================
+
+The figures come from the placement of release 1.1 with the spares added on
+a copy by the flow's spare step. The counts of the release 1.2 build
+replace them. In the partition a 22 um lattice gives about
+1% and no group needs to be added for the reach. A 24 um lattice gave fewer
+cells (46 groups) but needed 10 groups added off the lattice, between the
+SRAM stacks. The top's own logic lies in the hub, along the channels and in
+the output strip. At 1% (9 groups) most channel stages would be more than
+100 um from a spare, so the reach sets the count there. A 40 um lattice
+needed 21 groups added and ended with 53, more than the 44 of the 30 um
+lattice.
+
+Survival through the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =========================================================
+Stage                  What holds the spares
+=====================  =========================================================
+placement              added at the end of the placement stage, after the last
+                       legalization and after the scan stitch, into free sites,
+                       with status FIRM so that later legalization leaves them
+clock tree             the spare flops are sinks of the core clock's tree; they
+                       carry no dont_touch, since the tree builder stops on a
+                       dont_touch flop. The flow's clock aims (the mean register
+                       arrival that places the SRAMs' clock taps, and the mean
+                       that the views report) count clocked registers only
+repair, hold repair    every spare but the flops is dont_touch; no spare lies on
+                       a timing path, so the resizer finds nothing to repair there
+ECO stage swaps        the swaps follow failing paths and slew violations, which
+                       spares are not on; the stage's swap list shows any change
+fill                   filler cells fill the gaps around the spares
+scan                   the chains are stitched before the spares exist and the
+                       top's chain clean-up runs before them, so no spare is in a
+                       chain and no spare buffer is taken for a stitch leftover;
+                       SE and SI are tied low
+=====================  =========================================================
+
+The spares enter in the layout only. The RTL and the synthesized netlist
+(``files.synth``) do not hold them. In ``signoff`` they are seen as follows.
+``equiv`` and ``rtl`` compare the outputs and the next state of registers, and
+a spare reaches neither, so neither compares a spare. ``structure`` looks for
+undriven nets, several drivers, loops and constant or unread ports, and a
+spare's inputs are driven by its tie cell and its outputs have no net.
+``gatesim`` runs the final netlist, in which the spare flops load zeros and
+nothing reads them. ``lvs`` traces them as cells of the layout. The
+project's four-state simulation looks only at control outputs. The scan
+shift check requires every scan flop of the netlist on a chain, so it leaves
+the spare flops (``spare_G_flop_N``) out by name, prints how many, and fails
+if a chain holds one.
+
+The project's spare check (``make check-spares``) reads the final database
+of each level. It compares them with the list that the spare step wrote at
+placement, lists every group with its cells and place, gives the largest
+distance from a logic cell to the nearest spare of each cell type, and
+fails when a spare is missing, has moved or changed its cell, has an input
+that is not on its group's tie net (a flop's clock not on a clock net), has
+an output with a net, is not RVT, or when a logic cell is more than 25 um
+from the nearest spare of a type (the 20 um reach and a group's spread).
+It also checks that each revision tie low drives its bit and that its tie
+high stands open within 2 um of it. On a database after a metal ECO the
+spares that the change list used are expected to be connected, so the check
+takes the list of used spares that the ECO stage writes and holds only the
+others to these rules.
+
+Cost
+~~~~
+
+A spare takes area and no timing path. The floorplan check reports the
+utilization with and without spares. The spares take free sites after
+placement, so no placed cell moves for them and timing at placement is
+unchanged. Each group adds one tie net of 30 pins within about 4 um, on M1
+and M2, and two clock sinks. Congestion near the groups is read on the global route of release
+1.2 against release 1.1.
+
+Metal revision
+--------------
+
+``revision`` (register 0x04 of the interface description, section
+Registers) holds eight bits, each
+driven by its own TIELOx1 cell (``u_metal_revision.bit_tie[k].u_tie``). The
+RTL instantiates the cells, so synthesis keeps one cell a bit and the read
+multiplexer cannot fold the constant away. The spare step fixes each of
+these cells where the placer put it and places a TIEHIx1
+(``revision_high_k``) in the nearest free site beside it. A bit is set by
+moving its net from the TIELO output to the TIEHI output, which changes only
+metal and vias. The register reads 0x00 on the base layers of release 1.2.
+
+Metal-only ECO stage
+--------------------
+
+The stage runs on a copy of a level's final database. Its input is a change
+list in the design's terms, a Tcl file of these commands:
+
+================================================  ======================================
+Command                                           Effect
+================================================  ======================================
+``set_revision VALUE``                            moves each revision bit that differs
+                                                  to its tie high or back to its tie low
+``insert_gate CELL NET -loads PINS -net NAME``    takes the free spare of the cell's
+                                                  function nearest to the loads, feeds
+                                                  its input pin (``-pin``, A by default)
+                                                  from NET, and drives the loads from
+                                                  its output on a new net NAME
+``connect_pin SPARE PIN NET``                     moves one input of a spare already
+                                                  taken onto a net, such as a flop's
+                                                  CLK onto a clock net
+================================================  ======================================
+
+A spare is free while every input is on its group's tie net and its output
+has no net. Two inverters in series are two ``insert_gate`` commands, the
+second on the net that the first names. The stage unties and reconnects only
+the pins that the list names and writes the list of spares it used.
+
+Routing must leave every other net as it was. The router moves the wires of
+neighbours and clock trunks even when they are marked FIXED or dont_touch
+(sign-off tool notes, ECOs). The stage therefore holds them as special nets:
+in a scratch session from the DEF, every net that the change list does not
+touch is made special with its shapes as special wires, the changed nets are
+routed, and their wiring is spliced into the patched database. Each held
+net's wiring is then compared shape for shape with the pre-ECO database,
+and the stage fails on any difference. It keeps every instance with its
+master, place and orientation, and the fill, and writes the database, the
+GDS and the netlist of the new metal revision.
+
+Whether the base layers stayed as they were is judged by the ``frozen``
+check of ``signoff``, with the pre-ECO final database as its start and
+``base_layers``, ``pins`` and ``outline`` kept, in a configuration of its
+own with the same limits. Its figure ``nets_rerouted`` gives the nets
+whose wires changed, which must equal the change list's nets. ``equiv``
+compares the new layout with the resynthesized RTL of the change (a patch
+of the RTL, applied to a copy), and the gate-level bench expects the new
+revision (``+revision=N`` with the ring test).
+
+A change inside the partition is made on the partition's database and then
+reaches the top as a new partition GDS and views. The top's own metal then
+stays as it is, and the top is signed off again with the new partition
+(its ``levels`` check needs the partition's own PASS on the same GDS).
+
+The stage is tried on a copy of the routed top of release 1.2 with a change
+list that sets one revision bit and puts spare cells into a few nets without
+changing their function (a buffer, and two inverters in series). Nothing of
+the trial is released.
+
+Other changes of release 1.2
+----------------------------
+
+Hold repair at global routing buffers every path below its margin. On the
+routed top of release 1.1 the hold slack of each endpoint at FF was read
+from global routing's estimate and from the extracted layout. The wires
+extract faster than estimated, the launch and capture clocks alike, and the
+data path loses against its capture clock. Of the 166 endpoints that ended
+below 12 ps (18 of them below 5 ps), every one lost at most 12.8 ps but one
+``scan_en`` path into an SE pin, which lost 18.5 ps from 28.6 ps. The worst,
+``in_data[52]`` into the input stage at +2.2 ps and the scan hop from
+``slot_format_error`` at +2.3 ps, read 13.5 ps and 12.8 ps at global
+routing, just above the 12 ps margin. The top's margin is raised to 18 ps,
+which keeps a 12.8 ps loss above +5 ps. It adds hold buffers to the
+endpoints that read 12 to 18 ps at global routing (1,574 in release 1.1),
+whose count the release 1.2 run gives. The partition keeps 12 ps, which
+left it at +8.4 ps. Setting the estimate's layer resistance and
+capacitance from the extraction rules would remove the loss itself, and is
+not done in this release.
+
+The timing views of both levels are measured against flat timing at the
+ports (the ten worst input and output paths at SS and FF), and the view
+generator is corrected where the error is more than a few ps. The top's ECO
+aim into the partitions (50 ps in release 1.1) is set from the error that
+remains.
