@@ -271,6 +271,14 @@ def anchors(completer):
         size = 4 if second_commit else 3
         start = run.spread(start, errors, note,
                            lambda result, owner=owner, size=size: directed.check_long_backtrack(result, owner, size))
+
+    # Component 255 again, with all three flips below position 128. Lane 127 of those rows sits beside
+    # payload lanes, where a wrong lane shows at out_data, while above 128 it sits beside check columns.
+    # Its own generator keeps the frames before it unchanged.
+    low_owners, low_odd = (40, 70, 100), 9
+    start = run.spread(start, directed.last_component_frame(random.Random(1114), low_owners, low_odd),
+                       "component 255 flips three bits below position 128, component 9 flips two and its parity bit",
+                       lambda result: directed.check_last_component(result, low_owners, low_odd))
     return run
 
 

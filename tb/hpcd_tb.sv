@@ -21,6 +21,7 @@ module hpcd_tb;
     localparam logic [7:0] CONFIG = 8'h01;
     localparam logic [7:0] SNAPSHOT = 8'h02;
     localparam logic [7:0] RING_STATUS = 8'h03;
+    localparam logic [7:0] REVISION = 8'h04;
     localparam logic [7:0] COUNTERS = 8'h10;
     localparam logic [15:0] ID_VALUE = 16'h4843;
     localparam logic [15:0] CONFIG_RESET = 16'd4;
@@ -83,6 +84,7 @@ module hpcd_tb;
     real clk_high_ns;
     real clk_low_ns;
     int seed = 1;
+    int revision = 0;
     bit running = 1'b0;
     int mismatches = 0;
     real deadline_ns = 0.0;
@@ -478,6 +480,8 @@ module hpcd_tb;
                         ring_want_data = ID_VALUE;
                     else if (ring_previous_address == CONFIG)
                         ring_want_data = ring_config;
+                    else if (ring_previous_address == REVISION)
+                        ring_want_data = 16'(revision);
                     else if (ring_previous_address == SNAPSHOT || ring_previous_address == RING_STATUS
                              || (ring_previous_address >= COUNTERS && ring_previous_address <= COUNTERS + 8'd13))
                         ring_want_data_known = 1'b0;
@@ -814,7 +818,7 @@ module hpcd_tb;
 
     // directed ring checks
     task automatic ring_register_checks();
-        logic [7:0] unknown [10] = '{8'h04, 8'h05, 8'h0f, 8'h1e, 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hfe, 8'hff};
+        logic [7:0] unknown [12] = '{8'h05, 8'h06, 8'h07, 8'h0c, 8'h0f, 8'h1e, 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hfe, 8'hff};
 
         ring_read_expect(ID, ID_VALUE);
         ring_read_expect(CONFIG, ring_config);
@@ -834,6 +838,27 @@ module hpcd_tb;
         ring_write(COUNTERS, 16'hffff);
         ring_write(COUNTERS + 8'd13, 16'hffff);
         ring_read_expect(CONFIG, 16'd0);
+
+        revision_checks();
+    endtask
+
+    // revision register
+    task automatic revision_checks();
+        logic [15:0] patterns [3];
+
+        // the inverted value is written too, so that a write reaching any
+        // bit of the register would show in the read after it
+        patterns = '{16'hffff, ~16'(revision), 16'h5aa5};
+        ring_read_expect(REVISION, 16'(revision));
+        foreach (patterns[i]) begin
+            ring_write(REVISION, patterns[i]);
+            ring_read_expect(REVISION, 16'(revision));
+        end
+
+        // the writes start no config transfer or snapshot
+        ring_read_expect(RING_STATUS, 16'h0000);
+        ring_read_expect(CONFIG, ring_config);
+        ring_read_expect(REVISION + 8'd1, 16'h0000);
     endtask
 
     task automatic ring_framing_checks();
@@ -984,6 +1009,7 @@ module hpcd_tb;
         random_ring_traffic(400, 1'b1);
         ring_lost_command_check();
         ring_read_expect(ID, ID_VALUE);
+        ring_read_expect(REVISION, 16'(revision));
         check_counters("after the ring checks");
     endtask
 
@@ -1098,6 +1124,9 @@ module hpcd_tb;
             fail_now("no +test=NAME");
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("revision=%d", revision));
+        if (revision < 0 || revision > 255)
+            fail_now($sformatf("+revision=%0d is not an 8-bit value", revision));
         if (!$value$plusargs("cases=%s", case_folder))
             case_folder = "tests/cases";
         case_folder = {case_folder, "/", test_name};
