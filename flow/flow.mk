@@ -103,13 +103,13 @@ part-views: part-final
 	    $(PART_COMMON) $(PART)/6_final.stamp flow/abstract.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/abstract.tcl
 	@$(STAGE) $(PART)/views/lib_slow.stamp $(PART)/logs/views_lib_slow.log \
-	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl flow/view_tables.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part CORNER=slow VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
 	@$(STAGE) $(PART)/views/lib_fast.stamp $(PART)/logs/views_lib_fast.log \
-	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl flow/view_tables.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part CORNER=fast VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
 	@$(STAGE) $(PART)/views/lib_typical.stamp $(PART)/logs/views_lib_typical.log \
-	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl -- \
+	    $(PART_COMMON) $(PART)/6_final.stamp flow/timing_model.tcl flow/view_tables.tcl -- \
 	    env $(SETTINGS) LEVEL=hpcd_part CORNER=typical VIEW_SOURCE=6_final VIEW_DIR=$(PART)/views $(OPENROAD) flow/timing_model.tcl
 
 # partition views for the top: LEF from the floorplan, timing from placement

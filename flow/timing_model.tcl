@@ -27,11 +27,18 @@ if {$routed} {
 # The SDC is read without its driving cells. write_timing_model would count
 # the clock port's driver into every arc, and before the tree that driver
 # alone gives 13 ns of insertion delay into 2,600 flops.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# The port delays and loads are left out as well, because the boundary
+# tables set their own. A delay with a reference pin can't be replaced, and
+# a later set_load on an output leaves the SDC's load in place in openroad.
+foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
+    rename $command sdc_$command
+    proc $command {args} {}
+}
 read_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
+    rename $command {}
+    rename sdc_$command $command
+}
 
 # The placed block has no clock tree, and its clock gates drive thousands of
 # flops unbuffered. A tree is built in this session alone, so that the model
@@ -62,3 +69,8 @@ puts $stream [format "mean register clock latency %.1f ps" [expr {[tcl::mathop::
 puts $stream [format "mean early register clock latency %.1f ps" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
 close $stream
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+# The fast view carries the early clock-to-output arrivals, since hold is
+# signed off at FF, and the other views the late ones.
+source flow/view_tables.tcl
+write_boundary_tables $view_dir/${design}_$corner.lib [expr {$process eq "FF" ? "min" : "max"}]

@@ -36,7 +36,7 @@ top-views: top-final part-views
 	    env $(SETTINGS) LEVEL=hpcd VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/abstract.tcl
 	@for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(TOP_VIEWS)/lib_$$corner.stamp $(TOP)/logs/views_lib_$$corner.log \
-	        $(TOP_COMMON) $(TOP)/6_final.stamp $(PART_VIEWS)/lib_$$corner.stamp flow/views_timing_model.tcl -- \
+	        $(TOP_COMMON) $(TOP)/6_final.stamp $(PART_VIEWS)/lib_$$corner.stamp flow/views_timing_model.tcl flow/view_tables.tcl -- \
 	        env $(SETTINGS) LEVEL=hpcd CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/views_timing_model.tcl || exit 1; \
 	done
 	@$(STAGE) $(TOP_VIEWS)/gds.stamp $(TOP)/logs/views_gds.log \

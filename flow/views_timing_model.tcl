@@ -22,12 +22,24 @@ set ::clock_tree_built 1
 
 # The clock port's driving cell would be counted into every arc of the
 # model, so the SDC is read without its driving cells.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# The port delays and loads are left out as well, because the boundary
+# tables set their own. A delay with a reference pin can't be replaced, and
+# a later set_load on an output leaves the SDC's load in place in openroad.
+foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
+    rename $command sdc_$command
+    proc $command {args} {}
+}
 read_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_input_delay set_output_delay set_load} {
+    rename $command {}
+    rename sdc_$command $command
+}
 
 set_propagated_clock [all_clocks]
 report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+# The fast view carries the early clock-to-output arrivals, since hold is
+# signed off at FF, and the other views the late ones.
+source flow/view_tables.tcl
+write_boundary_tables $view_dir/${design}_$corner.lib [expr {$process eq "FF" ? "min" : "max"}]

@@ -17,6 +17,17 @@ check-slvt:
 	env $(CHECK_ENV) LEVEL_DBS="$(SLVT_DBS)" OUTPUT_FILE=$(CHECK_DIR)/slvt.txt \
 	    $(CHECK_OPENROAD) flow/checks/slvt.tcl
 
+# spares of each level on its final database, against the list that the
+# placement stage wrote
+SPARE_LEVELS ?= hpcd_part $(BUILD_DIR)/hpcd_part/6_final.odb $(BUILD_DIR)/hpcd_part/spares.rpt \
+    hpcd $(BUILD_DIR)/hpcd/6_final.odb $(BUILD_DIR)/hpcd/spares.rpt
+.PHONY: check-spares
+
+check-spares:
+	mkdir -p $(CHECK_DIR)
+	env $(CHECK_ENV) SPARE_LEVELS="$(SPARE_LEVELS)" OUTPUT_FILE=$(CHECK_DIR)/spares.txt \
+	    $(CHECK_OPENROAD) flow/checks/spares.tcl
+
 # static drop of partition and top added per rail, from sign-off's reports
 # The top's figure is check-ir-top's, since sign-off's drop analysis feeds
 # each partition's whole power through the middle of its pin straps.
@@ -90,3 +101,34 @@ $(BOUNDARY_TARGETS): boundary-clock-func_%:
 	    sta -no_init -no_splash -exit -threads $(THREADS) flow/checks/boundary_clock.tcl
 
 boundary-clock: $(BOUNDARY_TARGETS)
+
+# each level's Liberty views against flat timing at its ports, setup at SS
+# and hold at FF: the top's view in a wrapper with the top's ports, and the
+# partition's views inside the top, with flat timing's own session as the
+# reference
+# The bar is 10 ps, since the partition's clock wire ahead of its first
+# buffer can only be a lumped pin load in Liberty and leaves paths into the
+# partition up to 9.6 ps better through the view (release 1.1 databases).
+VIEW_ERROR_BAR ?= 10
+VIEW_SPEF_DIR ?= $(CHECK_DIR)
+PART_VIEW_DIR ?= $(BUILD_DIR)/hpcd_part/views
+TOP_VIEW_DIR ?= $(BUILD_DIR)/hpcd/views
+VIEW_TARGETS := check-views-ss check-views-ff
+.PHONY: check-views $(VIEW_TARGETS)
+
+view_corner = $(if $(filter ss,$(1)),slow,fast)
+
+check-views-ss: $(VIEW_SPEF_DIR)/flat_SS.spef
+check-views-ff: $(VIEW_SPEF_DIR)/flat_FF.spef
+
+$(VIEW_TARGETS): check-views-%:
+	rm -f $(CHECK_DIR)/view_ports_$*.*
+	@for session in flat part top; do \
+	    env $(CHECK_ENV) VIEW_SESSION=$$session CORNER=$* VIEW_ERROR_BAR=$(VIEW_ERROR_BAR) \
+	        TOP_NETLIST=$(FLAT_TOP)/layout/final.v PART_NETLIST=$(FLAT_PART)/layout/final.v \
+	        FLAT_SPEF=$(VIEW_SPEF_DIR)/flat_$(call upper,$*).spef TOP_SPEF=$(FLAT_TOP)/parasitics/$(call upper,$*).spef \
+	        PART_VIEW=$(PART_VIEW_DIR)/hpcd_part_$(call view_corner,$*).lib TOP_VIEW=$(TOP_VIEW_DIR)/hpcd_$(call view_corner,$*).lib \
+	        sta -no_init -no_splash -exit -threads $(THREADS) flow/checks/view_ports.tcl || exit 1; \
+	done
+
+check-views: $(VIEW_TARGETS)

@@ -1,11 +1,14 @@
 # setup margin into the partitions
-# The partition's timing view gives each input one scalar setup figure,
-# taken with an ideal edge at the pin and without the wire inside the
-# partition on the top's driver. Flat timing found paths into P3's ld_ pins
-# 40 ps worse than the view in top-route-4 and 48.6 ps worse in top-route-5.
-# For the swaps below, the checks at the partitions' inputs therefore carry
-# 50 ps more setup uncertainty, in this session only.
-set boundary_margin 50.0
+# The partition's view now carries its checks as tables over the data and
+# clock slews, with its own derates and the wire behind each pin. What it
+# cannot carry is the 12.7 fF of clock wire ahead of the partition's first
+# clock buffer, which Liberty takes as a lumped pin load, so the top's clock
+# reaches the partition's registers about 10 ps later at SS than flat timing
+# has it. Measured against flat timing on the release 1.1 databases, paths
+# into the partitions' inputs were at most 9.6 ps better through the view
+# (u_part3/ld_sof). For the swaps below, the checks at the partitions'
+# inputs therefore carry 10 ps more setup uncertainty, in this session only.
+set boundary_margin 10.0
 set boundary_pins [get_pins -quiet -filter "direction == input" u_part*/ld_*]
 proc boundary_slack {pins} {
     set path [find_timing_paths -to $pins -path_delay max -corner ss]
