@@ -7,11 +7,11 @@
 # - the partition's sign-off reads only the partition's own results, so it
 #   runs beside the top's flow and views;
 # - the top's sign-off reads the partition's report, so it starts after it;
-# - the own checks that read only the final databases (SLVT share, scan
-#   shift, four-state) run beside the top's sign-off;
+# - the own checks that read only the final databases (SLVT share, spares,
+#   scan shift, four-state) run beside the top's sign-off;
 # - those that read the top's sign-off reports (its drop, the summed drop,
 #   flat timing on its parasitics) run after it, the drop chain beside flat
-#   timing.
+#   timing, and the views' check last, on flat timing's parasitics.
 # A step in the background writes its output to its own log under
 # build/signoff_logs, which is printed when the step ends.
 #
@@ -60,15 +60,19 @@ run views $MAKE views
 finish part-signoff
 
 start check-slvt $MAKE check-slvt
+start check-spares $MAKE check-spares
 # one make for both, since they share the scan netlists
 start scan $MAKE -k scan-shift four-state
 run top-signoff signoff run signoff/hpcd.toml -j "$TOP_CORES"
 finish check-slvt
+finish check-spares
 finish scan
 
 start drop $MAKE -k check-ir-top check-ir
 run flat-timing $MAKE flat-timing THREADS=1
 finish drop
+# the views against flat timing, on flat timing's joined parasitics
+run check-views $MAKE check-views THREADS=2
 
 echo "== $(stamp) make signoff: $([ $failed -eq 0 ] && echo 'every step passed' || echo 'a step failed')"
 exit $failed
