@@ -182,6 +182,128 @@ def search(rng, build, wanted, limit=400):
     raise RuntimeError(f"no pattern reached {wanted}")
 
 
+def payload_backtrack(completer, rng):
+    # The owner lies above the check rows, so the three bits that it miscorrects, in three crossing rows,
+    # are payload bits, and a bit that the backtrack fails to flip back reaches out_data.
+    owner = rng.randrange(24, 70)
+    word = completer.weight_eight(rng, owner, (), lambda p: 16 < p < 250 - owner)
+    upper = [p for p in word if p >= 128]
+    if len(upper) < 3:
+        return None
+    wrong = rng.sample(upper, 3)
+    real = sorted(word - set(wrong))
+    target = owner + rng.choice(wrong)
+    place = directed.position(target, owner)
+    if target - owner < 58:
+        return None
+    seven = directed.complement(completer, rng, target, (place,), owner + 8, target - 40)
+    errors = channel.component_errors(owner, real) | channel.component_errors(target, seven)
+
+    # filler pairs keep eight groups pending ahead of target, so that its crossings retire before its read
+    fillers = [target - 36 + 8 * step for step in range(4)]
+    for filler in fillers:
+        errors |= channel.component_errors(filler, (4,))
+    used = [directed.crossings(owner, word), directed.crossings(target, seven), (owner,),
+            fillers + [filler + 4 for filler in fillers]]
+    if not directed.disjoint(*used):
+        return None
+    note = f"component {owner} logs three flips in payload lanes of three rows, then {target} backtracks it"
+    return errors, owner, note
+
+
+def payload_log(result, owner):
+    for event, log, rows in directed.long_backtracks(result, 3):
+        lanes = [frame.locate(owner, place)[1] for place in log]
+        if event.other == owner and all(lane in frame.payload_lanes(row) for row, lane in zip(rows, lanes)):
+            return [f"component {event.component} backtracks {owner} in pass {event.pass_number}, log positions "
+                    f"{log} in rows {rows}, lanes {lanes}, all payload lanes"]
+    raise RuntimeError(f"component {owner} is not backtracked with three payload bits in its log")
+
+
+def search_payload_backtrack(completer, rng, limit=2000):
+    for _ in range(limit):
+        try:
+            built = payload_backtrack(completer, rng)
+        except RuntimeError:
+            continue
+        if built is None:
+            continue
+        errors, owner, note = built
+        try:
+            payload_log(decode_errors(errors), owner)
+        except RuntimeError:
+            continue
+        return errors, owner, note
+    raise RuntimeError("no backtrack of a payload log")
+
+
+def shared_half(completer, rng):
+    # Holder's lower half gets two anchored miscorrections, at position a from early = holder + a and at
+    # position x from late = holder + x. Holder holds 16 errors: three below a, whose crossings fix them
+    # after holder's first decode has failed, seven between a and x, fixed after early's commit, and six
+    # above x, fixed after late's commit. The seven with x, and the six with a and x, are weight-8 words,
+    # so holder is zero after each miscorrection and both bits become anchors. In pass 2 early backtracks
+    # holder on a, and late, which then proposes x, must still find its anchor.
+    holder = rng.randrange(24, 120)
+    a = rng.randrange(8, 22)
+    x = rng.randrange(a + 24, 65)
+    early = holder + a
+    late = holder + x
+    try:
+        middle = completer.weight_eight(rng, holder, (x,), lambda p: a < p <= x, tries=20000) - {x}
+        high = completer.weight_eight(rng, holder, (a, x), lambda p: p in (a, x) or x < p < 250 - holder,
+                                      tries=20000) - {a, x}
+        late_errors = completer.weight_eight(rng, late, (255 - x,), lambda p: p == 255 - x or 8 < p < 250 - late,
+                                             tries=20000) - {255 - x}
+        early_errors = completer.weight_eight(rng, early, (255 - a,),
+                                              lambda p: p == 255 - a or 8 < p < 250 - early, tries=20000) - {255 - a}
+    except RuntimeError:
+        return None
+    low = rng.sample(range(1, a), 3)
+    used = [directed.crossings(holder, middle), directed.crossings(holder, high), directed.crossings(holder, low),
+            directed.crossings(late, late_errors), directed.crossings(early, early_errors), (holder, early, late)]
+    if not directed.disjoint(*used):
+        return None
+    errors = (channel.component_errors(holder, low + sorted(middle | high))
+              | channel.component_errors(late, late_errors) | channel.component_errors(early, early_errors))
+    return errors, (holder, early, late)
+
+
+def shared_half_events(result, holder, early, late):
+    # both anchors set in pass 1, then the backtrack on the first and the veto on the second
+    events = [event for event in result.events if event.kind not in ("stale", "empty")]
+    first = (holder, early - holder - 1)
+    second = (holder, late - holder - 1)
+    anchors_set = {event.component: event.anchors_set for event in events
+                   if event.kind == "commit" and event.pass_number == 1}
+    if first not in anchors_set.get(early, []) or second not in anchors_set.get(late, []):
+        raise RuntimeError("the two anchors of the lower half are not set in pass 1")
+    for index, event in enumerate(events):
+        if event.kind == "backtrack" and event.component == early and event.other == holder:
+            later = [item for item in events[index + 1:] if item.component == late]
+            if later and later[0].kind == "veto_backtracked" and later[0].pass_number == event.pass_number:
+                return [f"component {early} backtracks {holder} on row {holder} lane {first[1]} in pass "
+                        f"{event.pass_number}, and {late} is vetoed on lane {second[1]} of the same half, whose "
+                        f"anchor the backtrack keeps"]
+    raise RuntimeError("no backtrack on the lower half followed by a veto on its other anchor")
+
+
+def search_shared_half(completer, rng, limit=200):
+    for _ in range(limit):
+        built = shared_half(completer, rng)
+        if built is None:
+            continue
+        errors, members = built
+        try:
+            shared_half_events(decode_errors(errors), *members)
+        except RuntimeError:
+            continue
+        holder, early, late = members
+        return errors, members, (f"components {early} and {late} anchor lanes {early - holder - 1} and "
+                                 f"{late - holder - 1} of row {holder}, then {early} backtracks {holder}")
+    raise RuntimeError("no pair of anchors in one row half")
+
+
 # runs
 def workload():
     run = Run("workload", 101, "Sustained back-to-back frames through all four partitions at a bit error rate "
@@ -226,7 +348,7 @@ def anchors(completer):
                               "three bits in one plane half, two proposals on one plane word, updates 37, 41, 37 of "
                               "bank 1, reads of a lazily cleared anchor half, the pure cube branch of the cubic on "
                               "both decoders, three flips of component 255, and backtracks of logs with three and "
-                              "four entries in distinct rows, four on both decoders.")
+                              "four entries in distinct rows, four on both decoders, three in payload lanes.")
     rng = run.rng
 
     # frames 0 to 3 carry one payload, so every partition holds its ones when frames 4 to 7 read
@@ -279,6 +401,10 @@ def anchors(completer):
     start = run.spread(start, directed.last_component_frame(random.Random(1114), low_owners, low_odd),
                        "component 255 flips three bits below position 128, component 9 flips two and its parity bit",
                        lambda result: directed.check_last_component(result, low_owners, low_odd))
+
+    # a three-entry log above the check rows, so that every bit the backtrack restores is a payload bit
+    errors, owner, note = search_payload_backtrack(completer, random.Random(1115))
+    start = run.spread(start, errors, note, lambda result, owner=owner: payload_log(result, owner))
     return run
 
 
@@ -479,7 +605,8 @@ def hazards(completer):
                               "backtracked, backtracks whose anchor clear shares a row half with a log bit that is "
                               "committed again later, issue reads while commits read the same bank, and a backtrack "
                               "whose conflict word must not take the anchors of the other half of its row, which is "
-                              "the word of another proposed bit and of the previous commit's third bit.")
+                              "the word of another proposed bit and of the previous commit's third bit. A last "
+                              "backtrack must keep the other anchor of its conflict's own row half.")
     rng = run.rng
     errors, note = directed.stale_in_slot()
     start = run.spread(FIRST_INPUT, errors, note)
@@ -498,6 +625,10 @@ def hazards(completer):
     start = run.spread(start, errors, note)
     for _ in range(2):
         start = run.frame(start, random_errors(rng, WORKLOAD_RATE), note=f"bit error rate {WORKLOAD_RATE}")
+
+    # a backtrack whose conflict word must keep the other anchor of its own half
+    errors, members, note = search_shared_half(completer, random.Random(1116))
+    start = run.spread(start, errors, note, lambda result, members=members: shared_half_events(result, *members))
     run.report = directed.report
     return run
 
