@@ -319,3 +319,81 @@ on copies, and on the top synthesized with the revision register.
      - none
      - None. Spares are cells of the layout.
      - ``make check-slvt``.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Case 39 asks for every survivor of both levels. The table names each
+survivor of the mutant runs on the RTL with the revision register (the same
+draw as release 1.1's, since the draw follows each expression's own text),
+with the test that now kills it, or the reason why no test at the ports and
+registers can see it. The reasons come from reading the RTL. No formal proof
+was run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - Level, #
+     - Place and mutation
+     - Kind
+     - Test, or reason none can see it
+   * - hpcd 100
+     - ``flip_unit.v`` 651, ``backtrack_mode`` stuck at 0 for ``conflict_word``
+     - control
+     - Killed by ``+test=hazards``: component 68 carries two anchors in one row half, set by components 76 and 121. A backtrack of 68 on the first must leave the second, so that 121's later proposal is vetoed. With the mutant the whole half is cleared, 121 commits, and ``out_status`` differs.
+   * - hpcd_part 12
+     - ``bit_locator.v`` 42, ``last_component`` stuck at 0 in the lane logic
+     - general
+     - Killed by ``+test=anchors``: component 255 flips three bits below position 128, whose lane 127 lies beside payload lanes, so a wrong lane shows at ``out_data``.
+   * - hpcd_part 23
+     - ``flip_unit.v`` 310, row index bit 0 of log entry 1 inverted in ``entry_mask``
+     - general
+     - Killed by ``+test=anchors``: component 34 logs positions 143, 158 and 175 in three payload rows and is backtracked, so the entry that keeps its flip shows at ``out_data``.
+   * - hpcd 5
+     - ``bank_ports.v`` 77, reset value of ``issue_hold`` bit 160 inverted
+     - general
+     - None can. A decoder takes issue data only in the slot after its own issue read, which has reloaded that bank's hold by then.
+   * - hpcd 7
+     - ``flip_unit.v`` 336, reset of ``current`` stuck inactive
+     - general
+     - None can. Reset drops ``active`` at the same edge, and ``current`` is cleared one edge later, in a cycle in which everything that reads it is held in reset.
+   * - hpcd 9
+     - ``config_cdc.v`` 87, ``holding[0]`` inverted in the clamp
+     - general
+     - None can at the top's ports. Only a written 5 changes (the core copy becomes 5, not 4), and every partition clamps it to 2 x DECODERS again at ``ld_sof``.
+   * - hpcd 91
+     - ``return_chain.v`` 53, ``row_valid`` stuck at 1
+     - control
+     - None can. An unload is always 255 rows in a row, and the packer's row counter holds at 255 between frames.
+   * - hpcd 96
+     - ``syndrome_array.v`` 170, ``reset_clear`` stuck at 1
+     - control
+     - None can. It only keeps the array's clock gate open. The accumulator is empty whenever the gate would close, and beats outside a load enter as zero.
+   * - hpcd 107
+     - ``flip_unit.v`` 484, ``anchor_access`` stuck at 1
+     - control
+     - None can. The extra anchor reads return data that no step takes.
+   * - hpcd 108
+     - ``decode_engine.v`` 332, bank compare stuck at 1
+     - control
+     - None can. The extra issue read is of the same address, and its data reaches no valid decoder.
+   * - hpcd 109
+     - ``flip_unit.v`` 515, ``anchor_side_q`` never cleared
+     - control
+     - None can. It changes the SRAM's pins only while the anchor port is idle.
+   * - hpcd_part 8
+     - ``hpcd_part.v`` 34, ``load_valid`` stuck at 1
+     - general
+     - None can within the specification. The top keeps ``ld_valid`` high for all 255 beats of a load, sends a gap as a zero beat, and raises ``ld_sof`` only with ``ld_valid``. The partition's response to ``ld_valid`` low inside a load is not specified, so a bench of the partition alone would have to take its expected values from the RTL.
+   * - hpcd_part 94
+     - ``flip_unit.v`` 555, ``first_read`` term stuck at 1
+     - control
+     - None can at the ports. The extra plane reads return data that no step takes. The RTL assertion of no plane access from cycle 1,020 would catch it at the cut-off, but mutants run without assertions.
+   * - hpcd_part 101
+     - ``flip_unit.v`` 329, ``active`` stuck at 1 in ``slot_end``
+     - control
+     - None can. The engine ANDs the flip unit's slot end with its own ``running``, which equals ``active``.
+
+The scores of these runs are top 27 of 30 and 15 of 20 (control bar 70%),
+partition 29 of 30 and 18 of 20.
