@@ -11,6 +11,7 @@ SIGNOFF_CORES ?= 4
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/checks/checks.mk
+-include flow/eco.mk
 -include tests/scan/scan.mk
 
 # the checks CI runs on every landing

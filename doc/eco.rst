@@ -32,7 +32,9 @@ high       TIEHIx1         1      a constant one for a change that needs it
 
 The kit has no 2-input multiplexer cell, so the AO22 and an inverter of the
 group make one. Cells are named ``spare_G_ROLE`` (``spare_12_nand2_1``), and
-the tie net of group G is ``spare_G_low``, with 29 inputs on it. One group
+the tie net of group G is ``spare_G_tie``, with 29 inputs on it. The net
+must not share the tie cell's name (``spare_G_low``), since a netlist
+reader cannot hold a cell and a signal of one name. One group
 takes 7.02 um of row, 1.895 um2.
 
 A spare flop is clocked from the core clock's root net (``clk``), so the
@@ -165,8 +167,10 @@ Command                                           Effect
                                                   from NET, and drives the loads from
                                                   its output on a new net NAME
 ``connect_pin SPARE PIN NET``                     moves one input of a spare already
-                                                  taken onto a net, such as a flop's
-                                                  CLK onto a clock net
+                                                  taken onto a net, such as the
+                                                  second input of a NAND2
+``pin_net PIN``                                   gives the net on a pin, so that a list
+                                                  can name a net by a register's pin
 ================================================  ======================================
 
 A spare is free while every input is on its group's tie net and its output
@@ -189,7 +193,8 @@ Whether the base layers stayed as they were is judged by the ``frozen``
 check of ``signoff``, with the pre-ECO final database as its start and
 ``base_layers``, ``pins`` and ``outline`` kept, in a configuration of its
 own with the same limits. Its figure ``nets_rerouted`` gives the nets
-whose wires changed, which must equal the change list's nets. ``equiv``
+whose wires changed: the nets that the change list names, the nets it
+creates, and the tie net of each group that gave up a spare. ``equiv``
 compares the new layout with the resynthesized RTL of the change (a patch
 of the RTL, applied to a copy), and the gate-level bench expects the new
 revision (``+revision=N`` with the ring test).

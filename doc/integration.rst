@@ -231,6 +231,30 @@ The partition's files are in ``build/hpcd_part/views/`` and the top's in
 and ``fast`` (FF), and the modes ``func`` and ``shift``, so the SS model of
 the top is ``hpcd_slow.lib`` and its shift constraints ``hpcd_shift.sdc``.
 
+In each timing model the setup and hold checks of an input are tables over
+the data and clock slews, taken with the level's own derates, and the delay
+of an output is a table over the clock slew and the load, taken after the
+level's own wire. The fast model carries the early arrivals and the others
+the late ones. An input's capacitance includes the wire behind the pin.
+``make check-views`` compares both levels' models with flat timing at the
+ports, setup at SS and hold at FF, and fails where a model is more than
+10 ps optimistic. On release 1.1's databases the worst optimism was 3.7 ps at
+the top's inputs and 9.6 ps at the partitions' inputs, where the
+partition's clock wire ahead of its first buffer can only be a lumped pin
+load (``check-views`` on copies of that release, views written by the
+current generator). These figures rest on the SRAMs' typical-only views
+and are estimates.
+
+Changes in metal
+----------------
+
+Both levels carry groups of spare cells over their standard-cell area, with
+their inputs tied low and their outputs open, so that a change of function
+can be made in metal alone. Software reads the metal revision at ring
+address 0x04. It is 0x00 on the base layers of release 1.2. The groups, the
+revision's tie cells and the metal-only ECO stage are described in Changes
+in metal.
+
 The timing models come from one OpenROAD session per corner, on the routed
 database with its parasitics and tree, and from the flow's SDC without its
 driving cells. In that SDC ``scan_en`` is free, so every arc that exists in

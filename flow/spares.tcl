@@ -183,11 +183,12 @@ proc place_spare {inst x y} {
     take $row_y $left [expr {$left + [$master getWidth]}]
 }
 
-# Each group's inputs are held low by its own tie cell, and the tie high
-# cell and every output stay open for a change in metal. A spare flop is
-# clocked from the core clock's root, so the tree builder balances it with
-# the rest and a register added in metal needs no clock wire. With its clock
-# tied instead it would be an unclocked register for the timer.
+# Each group's inputs are held low by its own tie cell, on a net named apart
+# from the cell, since Yosys cannot read a cell and a net of one name. The
+# tie high cell and every output stay open for a change in metal. A spare
+# flop is clocked from the core clock's root, so the tree builder balances
+# it with the rest and a register added in metal needs no clock wire. With
+# its clock tied instead it would be an unclocked register for the timer.
 set clock_net [[$block findBTerm clk] getNet]
 set report [open $build_dir/spares.rpt w]
 set untouchable {}
@@ -197,7 +198,7 @@ foreach anchor $anchors {
     lassign $anchor ax ay
     set x [expr {round($ax * $dbu)}]
     set y [expr {round($ay * $dbu)}]
-    set low_net [odb::dbNet_create $block spare_${group}_low]
+    set low_net [odb::dbNet_create $block spare_${group}_tie]
     set placed {}
     foreach {role cell} $spare_group {
         set master [$db findMaster ${cell}_ASAP7_75t_R]

@@ -21,11 +21,13 @@ check-slvt:
 # placement stage wrote
 SPARE_LEVELS ?= hpcd_part $(BUILD_DIR)/hpcd_part/6_final.odb $(BUILD_DIR)/hpcd_part/spares.rpt \
     hpcd $(BUILD_DIR)/hpcd/6_final.odb $(BUILD_DIR)/hpcd/spares.rpt
+# after a metal ECO, the list of spares that it used
+SPARE_USED ?=
 .PHONY: check-spares
 
 check-spares:
 	mkdir -p $(CHECK_DIR)
-	env $(CHECK_ENV) SPARE_LEVELS="$(SPARE_LEVELS)" OUTPUT_FILE=$(CHECK_DIR)/spares.txt \
+	env $(CHECK_ENV) SPARE_LEVELS="$(SPARE_LEVELS)" SPARE_USED="$(SPARE_USED)" OUTPUT_FILE=$(CHECK_DIR)/spares.txt \
 	    $(CHECK_OPENROAD) flow/checks/spares.tcl
 
 # static drop of partition and top added per rail, from sign-off's reports

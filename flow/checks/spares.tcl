@@ -14,6 +14,21 @@ if {![info exists ::env(SPARE_LEVELS)] || [llength $::env(SPARE_LEVELS)] == 0} {
 set output [open $::env(OUTPUT_FILE) w]
 set failures {}
 
+# after a metal ECO, the spares that its change list took are connected
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {![file exists $::env(SPARE_USED)]} {
+        error "spares: $::env(SPARE_USED) is missing"
+    }
+    set stream [open $::env(SPARE_USED)]
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend used [lindex $line 0]
+        }
+    }
+    close $stream
+}
+
 proc fail {message} {
     global failures
     lappend failures $message
@@ -82,8 +97,9 @@ foreach {level db_file list_file} $::env(SPARE_LEVELS) {
             fail [format "%s: %s moved from (%.3f, %.3f) to (%.3f, %.3f) um" $level $name $x $y \
                 [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
         }
+        if {$name in $used} continue
         regexp {^spare_(\d+)_(\w+)$} $name -> group role
-        set tie_net spare_${group}_low
+        set tie_net spare_${group}_tie
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
@@ -114,18 +130,18 @@ foreach {level db_file list_file} $::env(SPARE_LEVELS) {
 
     # each tie net holds its group's inputs and nothing else
     foreach group [dict keys $groups] {
-        set net [$block findNet spare_${group}_low]
+        set net [$block findNet spare_${group}_tie]
         if {$net eq "NULL"} {
-            fail "$level: net spare_${group}_low is missing"
+            fail "$level: net spare_${group}_tie is missing"
             continue
         }
         foreach iterm [$net getITerms] {
-            if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
-                fail "$level: spare_${group}_low reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {![string match spare_${group}_* [[$iterm getInst] getName]] && [[$iterm getInst] getName] ni $used} {
+                fail "$level: spare_${group}_tie reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
         if {[llength [$net getBTerms]]} {
-            fail "$level: spare_${group}_low reaches a port"
+            fail "$level: spare_${group}_tie reaches a port"
         }
     }
 
@@ -139,12 +155,15 @@ foreach {level db_file list_file} $::env(SPARE_LEVELS) {
             fail "$level: revision bit $bit has lost $low or $high"
             continue
         }
-        set bit_net [[$low_inst findITerm L] getNet]
+        # a bit that a metal ECO set is driven by its tie high instead
+        set driver [expr {$high in $used ? "$high_inst H" : "$low_inst L"}]
+        set open [expr {$high in $used ? "$low_inst L" : "$high_inst H"}]
+        set bit_net [[[lindex $driver 0] findITerm [lindex $driver 1]] getNet]
         if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
-            fail "$level: revision bit $bit: $low drives nothing"
+            fail "$level: revision bit $bit: [[lindex $driver 0] getName] drives nothing"
         }
-        if {[[$high_inst findITerm H] getNet] ne "NULL"} {
-            fail "$level: revision bit $bit: $high is connected"
+        if {[[[lindex $open 0] findITerm [lindex $open 1]] getNet] ne "NULL"} {
+            fail "$level: revision bit $bit: [[lindex $open 0] getName] is connected"
         }
         lassign [$low_inst getLocation] lx ly
         lassign [$high_inst getLocation] hx hy

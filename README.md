@@ -149,6 +149,7 @@ hold 1.5 times that, which both levels meet.
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's stages to GDS, against the routed partition's views |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's and macro's power spread over its pins, the summed IR drop, and flat timing with the partitions' parasitics joined into the top's |
+| `make check-spares`, `make check-views` | the spare groups of both levels on their final databases, and each level's timing views against flat timing at its ports |
 | `make views` | the hand-off views of both levels (see `doc/integration.rst`) |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates the bench vectors in `tests/cases/` |
@@ -184,6 +185,7 @@ sign-off. Only its SIGNOFF PASS counts as signed off. Open items stand in
   requests meet.
 - `doc/design_review.rst`: the review cases and what covers them.
 - `doc/integration.rst`: placement on the chip, budgets, clocks, scan, power and the hand-off views.
+- `doc/eco.rst`: spare cells, the metal revision and the metal-only ECO stage.
 - `doc/rebank.rst`: the rebank on 256x64 and the SRAM power assumptions.
 - `model/murphi/README.rst`: the model checks of the issue and commit pipeline.
 - `runs/`: the runs table and records.
