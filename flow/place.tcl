@@ -8,10 +8,12 @@ source flow/scan_stitch.tcl
 set_routing_layers -signal M2-$max_signal_layer -clock M2-$max_signal_layer
 
 # port buffers, electrical repair and legal rows
+# A level may allow legalization a longer move than the default 27 um.
+set displacement [expr {[info exists place_max_displacement] ? [list -max_displacement $place_max_displacement] : {}}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement {*}$displacement
 
 # setup repair
 # CI can skip it with PLACE_REPAIR_TIMING=0, since it is the slow part of the
@@ -22,7 +24,7 @@ if {$repair_setup} {
     set start [clock seconds]
     repair_timing -setup -setup_margin 10 -verbose
     puts "place: setup repair took [expr {[clock seconds] - $start}] s"
-    detailed_placement
+    detailed_placement {*}$displacement
     optimize_mirroring
 }
 

@@ -22,5 +22,9 @@ set level_latency_reports [list \
     ff $::env(BUILD_DIR)/hpcd_part/views/hpcd_part_fast_latency.rpt]
 
 # placement and routing
+# Repair can put a buffer of a net from the north-east into the notch, 28 um
+# from the nearest free site of the east arm, beyond the 27 um that
+# legalization moves a cell by default.
 set place_density 0.60
+set place_max_displacement {60 60}
 set max_signal_layer M7
