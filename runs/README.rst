@@ -67,6 +67,10 @@ top-signoff-6            hpcd       signoff run        +6.1    0            +2.3
 top-eco-5                hpcd       ECO on a copy      +6.1    0            +2.3   0         0 router  not counted
 release-1.1              hpcd_part  signoff run        +6.1    0            +8.4   0         0 rules   8,639 um2 of cells
 release-1.1              hpcd       signoff run        +6.1    0            +2.3   0         0 rules   2,598 um2 of cells
+part-route-3             hpcd_part  placement          +19.1   0            +1.0   not run   not run   12,139 um2, 52%
+part-route-3             hpcd_part  clock tree         +13.9   0            +11.0  not run   not run   12,564 um2, 54%
+part-route-3             hpcd_part  global route       +5.0    0            +12.0  0         not run   12,578 um2, 54%
+part-route-3             hpcd_part  threshold swaps    +6.3    0            +3.5   0         0 router  12,578 um2, 54%
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -133,3 +137,10 @@ clone of commit 3bf22ed with an empty build folder: SIGNOFF PASS at both
 levels and every own check passed. It rebuilt the partition byte for byte
 as in release 1.0 and the top as top-route-5 with the ECO of top-eco-5, and
 it explains the top's lower hold margin at FF.
+``part-route-3.rst`` records the partition rebuilt from placement with 49
+spare groups (735 cells, 1.20% of the logic cells, every logic cell within
+16.4 um of each spare type). Setup held at +6.3 ps, and hold at FF fell to
++3.5 ps on scan hops that lose up to 13.1 ps from global routing's estimate
+to extraction. Its tie nets carried their tie cells' names, which signoff's
+Yosys refused; the renamed copy passes ``rtl``, ``equiv``, ``structure``
+and ``crossings``.

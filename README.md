@@ -20,10 +20,17 @@ tree is drawn in strong blue, the partitions' clock wires in light blue, and
 signal wire density in yellow to red. `runs/hpcd_part_route.png` shows the
 routed partition of release 1.0.
 
-**The design is signed off.** Release 1.1 is commit 3bf22ed. One `make
-signoff` from a clean clone of it, with an empty build folder, gives
-SIGNOFF PASS for the partition and for the top, and every one of the
-project's own checks passes (`runs/release-1.1.rst`). The top's power grid
+**Release 1.1 is signed off; the main branch is not.** Release 1.1 is
+commit 3bf22ed. One `make signoff` from a clean clone of it, with an empty
+build folder, gives SIGNOFF PASS for the partition and for the top, and
+every one of the project's own checks passes (`runs/release-1.1.rst`).
+The main branch has since added spare cell groups at both levels, a metal
+revision register at ring address 0x04, a metal-only ECO stage
+(`doc/eco.rst`), timing views whose checks follow the slews, and a larger
+hold margin at the top's global route. No whole `make signoff` has been run
+on it. The partition rebuilt with spares keeps setup at +6.3 ps, but its
+hold at FF fell from +8.4 ps to +3.5 ps (`runs/part-route-3.rst`); the
+targets table below still gives release 1.1's figures. The top's power grid
 was designed for the current that the partitions and SRAMs draw where the
 sign-off analysis feeds them (`runs/top-grid-1.rst`), which took the top's
 drop from 3.45% to 0.96% on VDD and from 3.43% to 0.82% on VSS. Release 1.0
