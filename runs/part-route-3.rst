@@ -87,3 +87,20 @@ the fix is open: either the estimate's layer resistance and capacitance are
 set from the extraction rules, so that hold repair sees the extracted
 figure, or hold is repaired on the extracted database in the ECO stage,
 which then needs the changed nets routed alone.
+
+Sign-off
+--------
+
+``signoff run signoff/hpcd_part.toml -j 4`` on this build (part-signoff-7)::
+
+    SIGNOFF FAIL hpcd_part (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every failure but ``record`` is Yosys refusing the tie nets' names, or
+extraction not matching those nets, and ``record`` fails because ``power``
+gave no figure. The checks that read the layout and the timing passed:
+setup +6.3 ps at SS, hold +3.5 ps at FF, port skew 22.0 ps, routing, DRC (0
+violations), LVS, placement, clocks, electrical, and mutants 29 of 30 and 18
+of 20. On the copy with the tie nets renamed (``spare_G_tie``), ``rtl``,
+``equiv``, ``structure``, ``crossings``, ``power``, ``ir``,
+``parasitics`` and ``gatesim`` passed, in ``signoff run --only`` runs of
+their own.
