@@ -82,11 +82,31 @@ hold repair there, and lost up to 13.1 ps to extraction. This is the loss
 that the top shows (Changes in metal, section Other changes). 198 endpoints
 end below 12 ps. An 18 ps margin, as at the top, would add buffers on the
 3,308 endpoints that read below 18 ps at global routing, so it was not
-taken for the partition. The hold figure of release 1.1 is not held, and
-the fix is open: either the estimate's layer resistance and capacitance are
-set from the extraction rules, so that hold repair sees the extracted
-figure, or hold is repaired on the extracted database in the ECO stage,
-which then needs the changed nets routed alone.
+taken for the partition. The hold figure of release 1.1 is not held.
+
+The worst 20 paths were traced at both stages. Each is launched from the
+ungated register tree and captured through the syndrome array's clock gate
+(``u_array.u_accumulator_gate``), and the two trees part at the ``clk``
+port, so no pessimism is removed. The cells are the same at both stages.
+On average the launch clock arrives 18.8 ps earlier once extracted, the
+capture clock 12.0 ps earlier and the data 1.8 ps earlier, so 6.7 ps of the
+8.6 ps loss is skew between the two trees. The gate's input net
+(``clknet_leaf_0_clk``) runs 60 um of default-rule M5 beside signal wires
+and extracts at 14.35 fF (11.42 fF of it coupling) against 11.19 fF
+estimated, which makes the gate the one stage that gets slower. With the
+extracted parasitics of the 935 default-rule clock nets put into the
+global route's timing, the mean loss of these 20 paths falls from 8.4 ps
+to 0.5 ps, and with that one net alone to 3.4 ps.
+
+Per-layer values fitted to the extraction do not help. With them the loss
+grew to 9.7 ps, and setup at global routing became optimistic by up to
+61.7 ps, since the estimate's excess on short nets (a stub to the centre
+of each routing cell) and its high resistance balance each other on
+signal nets. The loss is therefore a property of the clock nets that feed
+clock gates, and the fix is open: a wider rule or a shorter route for those
+nets, or hold repaired on the extracted database in the ECO stage with the
+changed nets routed alone. A larger margin at global routing would take
+about 9 ps more and reach about 5,000 endpoints.
 
 Sign-off
 --------
