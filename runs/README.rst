@@ -71,6 +71,10 @@ part-route-3             hpcd_part  placement          +19.1   0            +1.0
 part-route-3             hpcd_part  clock tree         +13.9   0            +11.0  not run   not run   12,564 um2, 54%
 part-route-3             hpcd_part  global route       +5.0    0            +12.0  0         not run   12,578 um2, 54%
 part-route-3             hpcd_part  threshold swaps    +6.3    0            +3.5   0         0 router  12,578 um2, 54%
+part-signoff-7           hpcd_part  signoff run        +6.3    0            +3.5   0         0 rules   8,740 um2 of cells
+top-route-6              hpcd       placement          +56.1   0            -21.3  not run   not run   103,987 um2, 60%
+top-route-6              hpcd       clock tree         -945.7  -1.212       +4.4   not run   not run   104,399 um2, 60%
+top-route-6              hpcd       global route       none    none         none   not run   not run   stopped, not converged
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -144,3 +148,9 @@ spare groups (735 cells, 1.20% of the logic cells, every logic cell within
 to extraction. Its tie nets carried their tie cells' names, which signoff's
 Yosys refused; the renamed copy passes ``rtl``, ``equiv``, ``structure``
 and ``crossings``.
+``top-route-6.rst`` records the top rebuilt with 45 spare groups (683
+cells with the revision's eight tie high cells), the revision register and
+the partition's new views. Placement needed a longer legalization move at
+the top, and hold repair at global routing, with the partition's early
+clock-to-output arrivals now in its fast view and an 18 ps margin, did not
+converge and was stopped.

@@ -29,8 +29,10 @@ revision register at ring address 0x04, a metal-only ECO stage
 (`doc/eco.rst`), timing views whose checks follow the slews, and a larger
 hold margin at the top's global route. No whole `make signoff` has been run
 on it. The partition rebuilt with spares keeps setup at +6.3 ps, but its
-hold at FF fell from +8.4 ps to +3.5 ps (`runs/part-route-3.rst`); the
-targets table below still gives release 1.1's figures. The top's power grid
+hold at FF fell from +8.4 ps to +3.5 ps (`runs/part-route-3.rst`). The top
+rebuilt with spares and the new views did not get through hold repair at
+global routing (`runs/top-route-6.rst`). The targets table below still
+gives release 1.1's figures. The top's power grid
 was designed for the current that the partitions and SRAMs draw where the
 sign-off analysis feeds them (`runs/top-grid-1.rst`), which took the top's
 drop from 3.45% to 0.96% on VDD and from 3.43% to 0.82% on VSS. Release 1.0
