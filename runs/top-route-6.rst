@@ -62,8 +62,11 @@ endpoint did not move for more than 30 passes::
 
     240 |       0 |     238 |            0 |    +0.0% | -20.015 | -51.486 | u_output.u_bank0_high.write_data[62]$_DFF_P_/D
 
-The run was stopped there, so routing, extraction, the views' check and
-sign-off of the top were not run. The next run needs the cause of that
+After 1,940 passes it still stood at 20.0 ps below the target on that
+endpoint, with 42.3 ps summed, and the buffer count of each pass had
+started again from zero, so the repair went round without converging. The
+run was stopped there, 38 minutes into the stage, so routing, extraction,
+the views' check and sign-off of the top were not run. The next run needs the cause of that
 endpoint (a hold path of the output buffer's write data that repair cannot
 buffer, perhaps for lack of setup slack), and the hold margin chosen against
 the partition's finding in part-route-3: most of the loss from estimate to
