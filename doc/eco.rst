@@ -61,19 +61,20 @@ Level          Pitch  Lattice   Added for    Cells  Share of the logic cells
                       groups    the reach
 =============  =====  ========  ===========  =====  ==========================
 hpcd_part      22 um  49        0            735    1.20% of 61,470
-hpcd           30 um  39        5            660    4.81% of 13,728
+hpcd           30 um  40        5            683    4.96% of 13,779
 =============  =====  ========  ===========  =====  ==========================
 
-The figures come from the placement of release 1.1 with the spares added on
-a copy by the flow's spare step. The counts of the release 1.2 build
-replace them. In the partition a 22 um lattice gives about
-1% and no group needs to be added for the reach. A 24 um lattice gave fewer
-cells (46 groups) but needed 10 groups added off the lattice, between the
-SRAM stacks. The top's own logic lies in the hub, along the channels and in
+The figures are those of the placement stage in runs part-route-3 and
+top-route-6. The top's count holds the eight tie high cells of the metal
+revision. On the final partition every logic cell lies within 16.4 um of a
+spare of each type. In the partition a 22 um lattice gives about 1% and no
+group needs to be added for the reach. A 24 um lattice gave fewer
+cells (46 groups on the placement of release 1.1) but needed 10 groups
+added off the lattice, between the SRAM stacks. The top's own logic lies in the hub, along the channels and in
 the output strip. At 1% (9 groups) most channel stages would be more than
-100 um from a spare, so the reach sets the count there. A 40 um lattice
-needed 21 groups added and ended with 53, more than the 44 of the 30 um
-lattice.
+100 um from a spare, so the reach sets the count there. On the placement of release 1.1 a 40 um
+lattice needed 21 groups added and ended with 53, more than the 44 of the
+30 um lattice.
 
 Survival through the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
