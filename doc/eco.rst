@@ -226,9 +226,13 @@ routing, just above the 12 ps margin. The top's margin is raised to 18 ps,
 which keeps a 12.8 ps loss above +5 ps. It adds hold buffers to the
 endpoints that read 12 to 18 ps at global routing (1,574 in release 1.1),
 whose count the release 1.2 run gives. The partition keeps 12 ps, which
-left it at +8.4 ps. Setting the estimate's layer resistance and
-capacitance from the extraction rules would remove the loss itself, and is
-not done in this release.
+left it at +8.4 ps. In top-route-6, with the partition's
+new views, 1,943 endpoints read below 18 ps at global routing and the
+repair did not converge. The partition's trace (run part-route-3) puts
+most of the loss in the clock nets that feed clock gates, whose coupling
+the estimate cannot follow, and per-layer values fitted to the extraction
+made it worse. The cause is therefore to be fixed on those nets, or hold
+repaired on the extracted database, before the margin is settled.
 
 The timing views of both levels are measured against flat timing at the
 ports (the ten worst input and output paths at SS and FF), and the view
