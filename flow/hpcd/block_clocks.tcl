@@ -59,10 +59,12 @@ proc build_trunk {source points name} {
     return [list $net $stages $length]
 }
 
+# Spare flops are clocked but carry no data, so they count for no aim.
 proc is_top_register {pin} {
     set cell [get_cells -of_objects $pin]
     set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-    return [expr {![string match ICG* [$master getName]] && ![$master isBlock]}]
+    return [expr {![string match ICG* [$master getName]] && ![$master isBlock] &&
+        ![string match spare_* [get_full_name $cell]]}]
 }
 
 proc top_register_mean {} {
@@ -202,14 +204,17 @@ if {$count > 1} {
 estimate_parasitics -placement
 
 # framer strip
-# The strip's registers are the only fixed flops. Their leaf drivers move to
-# the end of a trunk that runs down from the port to the margin above P0,
-# west along it and down the strip; the trunk's input takes the delay line
-# tap that brings the strip nearest the mean.
+# The strip's registers are the only fixed flops but the spares. Their leaf
+# drivers move to the end of a trunk that runs down from the port to the
+# margin above P0, west along it and down the strip; the trunk's input takes
+# the delay line tap that brings the strip nearest the mean. Spare flops are
+# fixed as well and must be left out, or the leaf drivers of the whole top
+# hang on the strip trunk.
 set strip_registers {}
 set leaf_drivers {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || ![[$inst getMaster] isSequential]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock_term [$inst findITerm CLK]
     if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
     lappend strip_registers $inst
