@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_hold
 set_propagated_clock [all_clocks]
 
 # fill

@@ -30,9 +30,9 @@ COMMON := flow/common.tcl flow/platform.tcl $(PLATFORM_STAMP)
 PART_COMMON := $(COMMON) flow/hpcd_part/setup.tcl constraints/hpcd_part.sdc
 TOP_COMMON := $(COMMON) flow/hpcd/setup.tcl constraints/hpcd.sdc
 
-.PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place part-cts part-grt part-route part-eco part-final \
+.PHONY: platform part-synth part-floorplan part-pdn part-global-place part-place part-cts part-grt part-route part-eco part-hold part-final \
     part-views top-global-place part-lef part-lib \
-    part-check part-image part-final-image top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-check top-image top-final-image \
+    part-check part-image part-final-image top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-hold top-final top-check top-image top-final-image \
     flow-place flow-check
 
 # platform copy without the withdrawn fakeram_256x128
@@ -92,9 +92,16 @@ part-eco: part-route
 	    sh -c "openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl && \
 	    openroad -exit -no_init -threads $(ECO_THREADS) flow/eco_apply.tcl"
 
-part-final: part-eco
+# hold repair on extracted parasitics, by threshold voltage swaps that keep every wire
+part-hold: part-eco
+	@$(STAGE) $(PART)/5_4_hold.stamp $(PART)/logs/5_4_hold.log \
+	    $(PART_COMMON) $(PART)/5_3_eco.stamp flow/hold_eco.tcl flow/hpcd_part/hold.tcl -- \
+	    env $(SETTINGS) THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) LEVEL=hpcd_part \
+	    openroad -exit -no_init -threads $(ECO_THREADS) flow/hold_eco.tcl
+
+part-final: part-hold
 	@$(STAGE) $(PART)/6_final.stamp $(PART)/logs/6_final.log \
-	    $(PART_COMMON) $(PART)/5_3_eco.stamp flow/finish.tcl flow/gds.py -- \
+	    $(PART_COMMON) $(PART)/5_4_hold.stamp flow/finish.tcl flow/gds.py -- \
 	    env $(SETTINGS) LEVEL=hpcd_part $(OPENROAD) flow/finish.tcl
 
 # hand-off views of the routed partition, one corner a session
@@ -206,10 +213,17 @@ top-eco: top-route
 	    sh -c "openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl && \
 	    openroad -exit -no_init -threads $(ECO_THREADS) flow/eco_apply.tcl"
 
+top-hold: top-eco
+	@$(STAGE) $(TOP)/5_4_hold.stamp $(TOP)/logs/5_4_hold.log \
+	    $(TOP_COMMON) $(TOP)/5_3_eco.stamp flow/hold_eco.tcl flow/hpcd/hold.tcl flow/hpcd/boundary_margin.tcl \
+	    $(PART)/views/lib_slow.stamp $(PART)/views/lib_fast.stamp -- \
+	    env $(SETTINGS) THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) LEVEL=hpcd \
+	    openroad -exit -no_init -threads $(ECO_THREADS) flow/hold_eco.tcl
+
 # the partition's layout is merged into the top's stream
-top-final: top-eco part-final
+top-final: top-hold part-final
 	@$(STAGE) $(TOP)/6_final.stamp $(TOP)/logs/6_final.log \
-	    $(TOP_COMMON) $(TOP)/5_3_eco.stamp $(PART)/6_final.stamp flow/finish.tcl flow/gds.py -- \
+	    $(TOP_COMMON) $(TOP)/5_4_hold.stamp $(PART)/6_final.stamp flow/finish.tcl flow/gds.py -- \
 	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/finish.tcl
 
 flow-place: part-place top-place

@@ -16,9 +16,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # 200 ps against the library's 320 ps.
 set_max_transition 200 [current_design]
 
-# The wires extract faster than global routing estimates them, so hold at
-# FF falls from here to the routed top. In release 1.1 that loss was at most
-# 12.8 ps on the endpoints that ended below 12 ps, but for one scan_en path
-# that started at 28.6 ps, and a scan hop at +12.8 ps here ended at +2.3 ps.
-# An 18 ps margin keeps such endpoints at +5 ps or more.
-set grt_hold_margin 18
+# Hold repair here aims 12 ps above the bar, as in the partition. The wires
+# extract faster than global routing estimates them, and the loss is
+# repaired on the extracted layout in the hold stage. With an 18 ps margin
+# the repair here went round without end at +12.2 ps, on the scan hop into
+# u_input.port_data[54].
+set grt_hold_margin 12
