@@ -89,11 +89,16 @@ clock tree             the spare flops are sinks of the core clock's tree; they
                        carry no dont_touch, since the tree builder stops on a
                        dont_touch flop. The flow's clock aims (the mean register
                        arrival that places the SRAMs' clock taps, and the mean
-                       that the views report) count clocked registers only
+                       that the views report) count clocked registers only, and
+                       the top's aims and its output strip trunk leave the spare
+                       flops out by name, although they are fixed like the
+                       strip's registers
 repair, hold repair    every spare but the flops is dont_touch; no spare lies on
                        a timing path, so the resizer finds nothing to repair there
 ECO stage swaps        the swaps follow failing paths and slew violations, which
                        spares are not on; the stage's swap list shows any change
+hold stage             the swaps take cells on hold paths, which spares are
+                       not on, and leave every outline and wire as it was
 fill                   filler cells fill the gaps around the spares
 scan                   the chains are stitched before the spares exist and the
                        top's chain clean-up runs before them, so no spare is in a
@@ -213,26 +218,39 @@ the trial is released.
 Other changes of release 1.2
 ----------------------------
 
-Hold repair at global routing buffers every path below its margin. On the
-routed top of release 1.1 the hold slack of each endpoint at FF was read
-from global routing's estimate and from the extracted layout. The wires
-extract faster than estimated, the launch and capture clocks alike, and the
-data path loses against its capture clock. Of the 166 endpoints that ended
-below 12 ps (18 of them below 5 ps), every one lost at most 12.8 ps but one
-``scan_en`` path into an SE pin, which lost 18.5 ps from 28.6 ps. The worst,
-``in_data[52]`` into the input stage at +2.2 ps and the scan hop from
-``slot_format_error`` at +2.3 ps, read 13.5 ps and 12.8 ps at global
-routing, just above the 12 ps margin. The top's margin is raised to 18 ps,
-which keeps a 12.8 ps loss above +5 ps. It adds hold buffers to the
-endpoints that read 12 to 18 ps at global routing (1,574 in release 1.1),
-whose count the release 1.2 run gives. The partition keeps 12 ps, which
-left it at +8.4 ps. In top-route-6, with the partition's
-new views, 1,943 endpoints read below 18 ps at global routing and the
-repair did not converge. The partition's trace (run part-route-3) puts
-most of the loss in the clock nets that feed clock gates, whose coupling
-the estimate cannot follow, and per-layer values fitted to the extraction
-made it worse. The cause is therefore to be fixed on those nets, or hold
-repaired on the extracted database, before the margin is settled.
+Hold repair at global routing buffers every path below its margin, on the
+global route's estimate of the wires. On the routed top of release 1.1 the
+hold slack of each endpoint at FF was read from that estimate and from the
+extracted layout. The wires extract faster than estimated, the launch and
+capture clocks alike, and the data path loses against its capture clock. Of
+the 166 endpoints that ended below 12 ps, every one lost at most 12.8 ps but
+one ``scan_en`` path, which lost 18.5 ps. In the partition of run
+part-route-3 most of the loss of the worst 20 endpoints is skew between the
+ungated register tree and a clock gate's branch, whose feed net runs 60 um
+on M5 beside signal wires and extracts 28% heavier than estimated. A larger
+margin at global routing did not serve. At 18 ps the top's repair went round
+without end 6 ps short of its aim, and in the partition it would have
+buffered about 5,000 endpoints to cover a loss that only a few hundred
+suffer. Per-layer values fitted to the extraction made the loss larger.
+
+Hold is therefore repaired once more on the extracted layout, in a stage of
+its own after the ECO stage's swaps (``make part-hold``, ``make
+top-hold``, ``flow/hold_eco.tcl``). It changes only threshold voltages,
+which keep every outline, pin and wire. The clock gates come first, since
+the synthesized gates are RVT and the tree's buffers LVT, so every gated
+branch reaches its registers later than the ungated tree. Then come the
+launch registers of the endpoints below the 12 ps target at FF, and then
+the other cells on their paths. A swap is kept where it leaves the least
+summed shortfall below the target, setup at SS no worse than before or
+than 5 ps, hold at FF no worse, and no new slew miss. Both levels keep
+12 ps at global routing.
+
+Buffers added on the extracted layout, with only their nets routed again
+in the scratch session of the metal-only ECO stage, were tried first on
+the partition. The 198 buffers split 396 nets, and with the 1,498 nets
+whose wires on M1 to M3 lay within 0.2 um of a buffer also routed again,
+the router stood at 9 to 12 violations from its 4th iteration to its 21st
+(40 minutes at 10 threads), so that approach was stopped.
 
 The timing views of both levels are measured against flat timing at the
 ports (the ten worst input and output paths at SS and FF), and the view

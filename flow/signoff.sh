@@ -5,13 +5,15 @@
 #
 # Steps that read disjoint results run side by side:
 # - the partition's sign-off reads only the partition's own results, so it
-#   runs beside the top's flow and views;
+#   runs beside the top's flow;
 # - the top's sign-off reads the partition's report, so it starts after it;
-# - the own checks that read only the final databases (SLVT share, spares,
-#   scan shift, four-state) run beside the top's sign-off;
-# - those that read the top's sign-off reports (its drop, the summed drop,
-#   flat timing on its parasitics) run after it, the drop chain beside flat
-#   timing, and the views' check last, on flat timing's parasitics.
+# - the views and the own checks that read only the final databases (SLVT
+#   share, spares, scan shift, four-state) run beside the top's sign-off;
+# - flat timing reads the netlists and parasitics that the top's sign-off
+#   writes in its first minutes, so it starts once the top's parasitics
+#   check has reported;
+# - the drop chain reads the top's sign-off reports and runs after it, and
+#   the views' check runs last, on flat timing's parasitics.
 # A step in the background writes its output to its own log under
 # build/signoff_logs, which is printed when the step ends.
 #
@@ -56,21 +58,30 @@ run() {
 run part-flow $MAKE part-views part-check
 start part-signoff signoff run signoff/hpcd_part.toml -j "$PART_CORES"
 run top-flow $MAKE top-final top-check
-run views $MAKE views
 finish part-signoff
 
+start views $MAKE views
 start check-slvt $MAKE check-slvt
 start check-spares $MAKE check-spares
 # one make for both, since they share the scan netlists
 start scan $MAKE -k scan-shift four-state
-run top-signoff signoff run signoff/hpcd.toml -j "$TOP_CORES"
+start top-signoff signoff run signoff/hpcd.toml -j "$TOP_CORES"
+
+# The parasitics check's line comes after the netlist and both SPEF files
+# are written. If the run ends without it, flat timing fails on the missing
+# files.
+while kill -0 "${pids[top-signoff]}" 2>/dev/null &&
+        ! grep -Eq '^[A-Z]+ +parasitics ' "$LOGS/top-signoff.log"; do
+    sleep 30
+done
+run flat-timing $MAKE flat-timing THREADS=1
+finish top-signoff
+finish views
 finish check-slvt
 finish check-spares
 finish scan
 
-start drop $MAKE -k check-ir-top check-ir
-run flat-timing $MAKE flat-timing THREADS=1
-finish drop
+run drop $MAKE -k check-ir-top check-ir
 # the views against flat timing, on flat timing's joined parasitics
 run check-views $MAKE check-views THREADS=2
 

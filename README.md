@@ -155,8 +155,8 @@ hold 1.5 times that, which both levels meet.
 | Command | What it does |
 | --- | --- |
 | `make test` | what CI runs: the bench, coverage and mutants on both levels, the partition through placement, the floorplan check and the early sign-off |
-| `make part-place`, `make part-cts`, `make part-grt`, `make part-route`, `make part-eco`, `make part-final`, `make part-views` | the partition's flow stages to GDS and its hand-off views; each reruns only when the content of its inputs or its command line changes |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's stages to GDS, against the routed partition's views |
+| `make part-place`, `make part-cts`, `make part-grt`, `make part-route`, `make part-eco`, `make part-hold`, `make part-final`, `make part-views` | the partition's flow stages to GDS and its hand-off views; each reruns only when the content of its inputs or its command line changes |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top's stages to GDS, against the routed partition's views |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's and macro's power spread over its pins, the summed IR drop, and flat timing with the partitions' parasitics joined into the top's |
 | `make check-spares`, `make check-views` | the spare groups of both levels on their final databases, and each level's timing views against flat timing at its ports |
@@ -175,7 +175,10 @@ detailed routing alone, which holds about 25 GB at 12 threads on the
 partition, and `ECO_THREADS` the ECO stage. The ECO stage swaps cells to another threshold
 voltage on the extracted database and keeps every wire: at the top it first
 trims the clock skew between the top's registers and the partitions', then
-both levels repair setup and slew.
+both levels repair setup and slew. The hold stage then swaps clock gates,
+registers and data-path cells to other threshold voltages on the extracted
+wires where that raises hold at FF toward 12 ps (`doc/eco.rst`, Other
+changes of release 1.2).
 
 `build/` may be a link to a folder outside the checkout. The flow reads a
 run-time copy of the ASAP7 platform in `build/platform/` without the
