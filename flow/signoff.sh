@@ -12,8 +12,8 @@
 # - flat timing reads the netlists and parasitics that the top's sign-off
 #   writes in its first minutes, so it starts once the top's parasitics
 #   check has reported;
-# - the drop chain reads the top's sign-off reports and runs after it, and
-#   the views' check runs last, on flat timing's parasitics.
+# - the drop chain reads the top's sign-off reports and runs after it,
+#   beside the views' check on flat timing's parasitics.
 # A step in the background writes its output to its own log under
 # build/signoff_logs, which is printed when the step ends.
 #
@@ -81,9 +81,10 @@ finish check-slvt
 finish check-spares
 finish scan
 
-run drop $MAKE -k check-ir-top check-ir
+start drop $MAKE -k check-ir-top check-ir
 # the views against flat timing, on flat timing's joined parasitics
 run check-views $MAKE check-views THREADS=2
+finish drop
 
 echo "== $(stamp) make signoff: $([ $failed -eq 0 ] && echo 'every step passed' || echo 'a step failed')"
 exit $failed
