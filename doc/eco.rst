@@ -229,9 +229,14 @@ part-route-3 most of the loss of the worst 20 endpoints is skew between the
 ungated register tree and a clock gate's branch, whose feed net runs 60 um
 on M5 beside signal wires and extracts 28% heavier than estimated. A larger
 margin at global routing did not serve. At 18 ps the top's repair went round
-without end 6 ps short of its aim, and in the partition it would have
+without end 6 ps short of its aim (run top-route-7), and in the partition it would have
 buffered about 5,000 endpoints to cover a loss that only a few hundred
 suffer. Per-layer values fitted to the extraction made the loss larger.
+The top's repair of top-route-6, which did not converge either, had another
+cause: the output strip's clock trunk took the fixed spare flops for strip
+registers and drove leaf buffers from all over the top, which clocked the
+output buffer's write data register about 250 ps after its launch. The
+strip trunk now leaves the spare flops out by name (run top-route-7).
 
 Hold is therefore repaired once more on the extracted layout, in a stage of
 its own after the ECO stage's swaps (``make part-hold``, ``make
@@ -249,11 +254,15 @@ Buffers added on the extracted layout, with only their nets routed again
 in the scratch session of the metal-only ECO stage, were tried first on
 the partition. The 198 buffers split 396 nets, and with the 1,498 nets
 whose wires on M1 to M3 lay within 0.2 um of a buffer also routed again,
-the router stood at 9 to 12 violations from its 4th iteration to its 21st
-(40 minutes at 10 threads), so that approach was stopped.
+the router stood at 9 to 18 violations from its 4th iteration to its 21st
+(40 minutes at 10 threads), so that approach was stopped (run
+part-route-4).
 
 The timing views of both levels are measured against flat timing at the
-ports (the ten worst input and output paths at SS and FF), and the view
-generator is corrected where the error is more than a few ps. The top's ECO
-aim into the partitions (50 ps in release 1.1) is set from the error that
-remains.
+ports by ``make check-views`` (Enderby-HPCD integration, Hand-off views).
+The generator now writes checks as tables over the slews, clock-to-output
+tables after the level's own wire, and the early arrivals in the fast
+view. On release 1.1's databases that took the worst optimism at the top's
+inputs from 37.2 ps to 3.7 ps and at the partitions' inputs from 82.4 ps
+to 9.6 ps, so the top's ECO aim into the partitions is 10 ps, down from
+50 ps.
