@@ -61,11 +61,11 @@ Level          Pitch  Lattice   Added for    Cells  Share of the logic cells
                       groups    the reach
 =============  =====  ========  ===========  =====  ==========================
 hpcd_part      22 um  49        0            735    1.20% of 61,470
-hpcd           30 um  40        5            683    4.96% of 13,779
+hpcd           30 um  40        6            698    5.07% of 13,778
 =============  =====  ========  ===========  =====  ==========================
 
-The figures are those of the placement stage in runs part-route-3 and
-top-route-6. The top's count holds the eight tie high cells of the metal
+The figures are those of the placement stage in runs part-route-4 and
+top-route-7. The top's count holds the eight tie high cells of the metal
 revision. On the final partition every logic cell lies within 16.4 um of a
 spare of each type. In the partition a 22 um lattice gives about 1% and no
 group needs to be added for the reach. A 24 um lattice gave fewer

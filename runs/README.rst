@@ -75,6 +75,8 @@ part-signoff-7           hpcd_part  signoff run        +6.3    0            +3.5
 top-route-6              hpcd       placement          +56.1   0            -21.3  not run   not run   103,987 um2, 60%
 top-route-6              hpcd       clock tree         -945.7  -1.212       +4.4   not run   not run   104,399 um2, 60%
 top-route-6              hpcd       global route       none    none         none   not run   not run   stopped, not converged
+part-route-4             hpcd_part  hold swaps         +6.4    0            +8.9   0         0 router  12,578 um2, 54%
+part-signoff-8           hpcd_part  signoff run        +6.4    0            +8.9   0         0 rules   8,740 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -154,3 +156,14 @@ the partition's new views. Placement needed a longer legalization move at
 the top, and hold repair at global routing, with the partition's early
 clock-to-output arrivals now in its fast view and an 18 ps margin, did not
 converge and was stopped.
+``part-route-4.rst`` records the partition rebuilt with the tie nets named
+``spare_G_tie`` and the new hold stage. Buffers added on the extracted
+layout with only their nets routed again left the router at 9 to 18
+violations after 40 minutes, and were dropped for threshold voltage swaps,
+which took hold at FF from +3.5 ps to +8.9 ps (two clock gates, 22 cells
+in all) and changed no wire. Its sign-off run (part-signoff-8) is SIGNOFF
+PASS with setup +6.4 ps and hold +8.9 ps.
+``top-route-7.rst`` records the cause of top-route-6's hold repair (the
+output strip's trunk had taken the spare flops for strip registers) and the
+top rebuilt with it fixed, a 12 ps hold margin at global routing and the
+hold stage.

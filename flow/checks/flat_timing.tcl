@@ -84,15 +84,45 @@ foreach inst $partitions {
 read_spef $flat_spef
 
 # A driver with no wire, or with a load its wire does not reach, is timed
-# without that part of the net, so the run fails on either.
-with_output_to_variable annotation {report_parasitic_annotation}
-puts -nonewline $annotation
+# without that part of the net, so the run fails on either. The outputs of
+# spare cells and of the revision's tie highs are open and have no wire, so
+# a driver of one of them is left out where nothing else is on its net.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "flat timing: cannot read the parasitic annotation report of $flat_spef"
 }
-if {$unannotated != 0 || $partial != 0} {
-    error "flat timing: $flat_spef leaves $unannotated drivers unannotated and $partial partially unannotated"
+set open_spares 0
+set missing {}
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+        set section unannotated
+        continue
+    }
+    if {[regexp {Found \d+ partially unannotated drivers} $line]} {
+        set section partial
+        continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        lappend missing $name
+        continue
+    }
+    set leaf [lindex [split [get_name [get_cells -of_objects $pin]] /] end]
+    set net [get_nets -quiet -of_objects $pin]
+    set pins [expr {$net eq "" ? 1 : [llength [get_pins -quiet -of_objects $net]]}]
+    if {[regexp {^(spare_\d+_|revision_high_)} $leaf] && $pins <= 1} {
+        incr open_spares
+    } else {
+        lappend missing $name
+    }
+}
+puts "flat timing: $unannotated unannotated drivers, $open_spares of them open spare and revision outputs, $partial partially unannotated"
+if {[llength $missing] || $partial != 0} {
+    error "flat timing: $flat_spef leaves [llength $missing] drivers unannotated, such as [lrange $missing 0 4], and $partial partially unannotated"
 }
 
 # constraints as sign-off reads them
