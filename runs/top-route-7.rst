@@ -148,7 +148,11 @@ the views. Flat timing first failed on 3,396 drivers without parasitics,
 every one an open output of a spare cell or of a revision tie high, which
 the signed-off netlists give a net of its own but no wire. The check now
 leaves such a driver out where nothing else is on its net, and fails on
-any other.
+any other. On a copy of the joined FF parasitics with the first net's
+section removed it failed as it should::
+
+    flat timing: 3397 unannotated drivers, 3396 of them open spare and revision outputs, 0 partially unannotated
+    Error: flat_timing.tcl, 126 flat timing: .../flat_bad_FF.spef leaves 1 drivers unannotated, such as {u_counters.acknowledge$_SDFFE_PN0P_/QN}, and 0 partially unannotated
 
 Open
 ----
