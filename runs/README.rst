@@ -77,6 +77,10 @@ top-route-6              hpcd       clock tree         -945.7  -1.212       +4.4
 top-route-6              hpcd       global route       none    none         none   not run   not run   stopped, not converged
 part-route-4             hpcd_part  hold swaps         +6.4    0            +8.9   0         0 router  12,578 um2, 54%
 part-signoff-8           hpcd_part  signoff run        +6.4    0            +8.9   0         0 rules   8,740 um2 of cells
+top-route-7              hpcd       clock tree         -982.0  -1.023       +6.1   not run   not run   104,277 um2, 60%
+top-route-7              hpcd       global route       +6.1    0            +12.0  0         not run   104,511 um2, 60%
+top-route-7              hpcd       hold swaps         +23.2   0            -0.6   0         0 router  104,511 um2, 60%
+top-timing-7             hpcd       signoff --only     +23.2   0            -0.6   0         not run   not recorded
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
