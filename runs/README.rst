@@ -171,3 +171,4 @@ PASS with setup +6.4 ps and hold +8.9 ps.
 output strip's trunk had taken the spare flops for strip registers) and the
 top rebuilt with it fixed, a 12 ps hold margin at global routing and the
 hold stage.
+``hpcd_route.png`` is now the routed top of top-route-7, drawn the same way.

@@ -12,8 +12,8 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of top-route-5, on the grid built for the
-partitions' current: the equalizer tile's notch in the north-west, P0, P1
+The picture is the routed top of top-route-7, with the spare groups, on the
+grid built for the partitions' current: the equalizer tile's notch in the north-west, P0, P1
 and P2 along the south arm, P3 in the east arm beside the hub with its two
 output buffer stacks, and the output strip on the west edge. The top's clock
 tree is drawn in strong blue, the partitions' clock wires in light blue, and
