@@ -196,8 +196,9 @@ top-cts: top-place
 
 top-grt: top-cts
 	@$(STAGE) $(TOP)/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
-	    $(TOP_COMMON) $(TOP)/4_cts.stamp flow/global_route.tcl flow/hpcd/route.tcl -- \
-	    env $(SETTINGS) LEVEL=hpcd $(OPENROAD) flow/global_route.tcl
+	    $(TOP_COMMON) $(TOP)/4_cts.stamp flow/global_route.tcl flow/hpcd/route.tcl \
+	    flow/hpcd/repair_spares.tcl flow/spare_group.tcl flow/hpcd/spares.tcl -- \
+	    env $(SETTINGS) LEVEL=hpcd sh -c "$(OPENROAD) flow/global_route.tcl && $(OPENROAD) flow/hpcd/repair_spares.tcl"
 
 top-route: top-grt
 	@$(STAGE) $(TOP)/5_2_route.stamp $(TOP)/logs/5_2_route.log \
@@ -207,7 +208,7 @@ top-route: top-grt
 
 top-eco: top-route
 	@$(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
-	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl flow/hpcd/clock_trim.tcl flow/hpcd/boundary_margin.tcl \
+	    $(TOP_COMMON) $(TOP)/5_2_route.stamp flow/eco.tcl flow/eco_apply.tcl flow/hpcd/route.tcl flow/hpcd/clock_trim.tcl flow/hpcd/hold.tcl flow/hpcd/boundary_margin.tcl \
 	    $(PART)/views/hpcd_part_slow_latency.rpt $(PART)/views/hpcd_part_fast_latency.rpt -- \
 	    env $(SETTINGS) THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) LEVEL=hpcd \
 	    sh -c "openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl && \

@@ -18,9 +18,9 @@ check-slvt:
 	    $(CHECK_OPENROAD) flow/checks/slvt.tcl
 
 # spares of each level on its final database, against the list that the
-# placement stage wrote
+# placement stage wrote, at the top with the groups added after repair
 SPARE_LEVELS ?= hpcd_part $(BUILD_DIR)/hpcd_part/6_final.odb $(BUILD_DIR)/hpcd_part/spares.rpt \
-    hpcd $(BUILD_DIR)/hpcd/6_final.odb $(BUILD_DIR)/hpcd/spares.rpt
+    hpcd $(BUILD_DIR)/hpcd/6_final.odb $(BUILD_DIR)/hpcd/5_1_spares.rpt
 # after a metal ECO, the list of spares that it used
 SPARE_USED ?=
 .PHONY: check-spares

@@ -1,6 +1,6 @@
 source flow/spare_group.tcl
 
-# Every spare that the placement stage added, read from its list, must stand
+# Every spare that the flow added, read from its list, must stand
 # on the final database as it was placed: same cell, same place, inputs on
 # its group's tie net (a flop's clock on the tree) and outputs open. A logic cell further than this from
 # the nearest spare of a type fails; a group spreads about 4 um around the

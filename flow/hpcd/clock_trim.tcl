@@ -135,3 +135,92 @@ if {[trim_cost $trimmed] < [trim_cost $base]} {
     }
     puts "clock trim: no gain on the extracted wires ([format %.1f [trim_cost $trimmed]] ps against [format %.1f [trim_cost $base]] ps), nothing swapped"
 }
+
+# branch balance for hold
+# Global routing estimates a wire with one capacitance per layer, and a clock
+# wire that runs alone extracts at about half of that, so branches of the
+# register tree that were balanced on the estimate reach their registers up
+# to 23 ps apart on the extracted wires (top-route-7: clknet_1_1_0_clk_regs,
+# 43 um of M4, 8.98 fF estimated and 4.11 fF extracted). The leaf and branch
+# buffers that clock either end of a path below the hold target, leaves
+# first, take the threshold voltage that leaves the least hold shortfall at
+# FF. The partition trunks, the delay line and the strip trunk keep the trim
+# above. Setup at SS must stay 10 ps above the hold stage's floor, since the
+# boundary margin is not yet applied in this session.
+source flow/hpcd/hold.tcl
+set branch_setup_floor [expr {$setup_floor + 10.0}]
+
+proc hold_shortfall {} {
+    set sum 0.0
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$::hold_target - 0.001}]] {
+        set sum [expr {$sum + $::hold_target - [get_property $path slack]}]
+    }
+    return $sum
+}
+
+proc branch_buffer {inst} {
+    if {$inst in $::trim_buffers || ![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach pattern {strip_* clkbuf_macro_*} {
+        if {[string match $pattern [$inst getName]]} {
+            return 0
+        }
+    }
+    set net [[$inst findITerm Y] getNet]
+    return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+set depths {}
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_target - 0.001}]] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set clock_term [[sta::sta_to_db_inst $cell] findITerm CLK]
+        if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+        set driver [[$clock_term getNet] getFirstOutput]
+        set depth 0
+        while {$driver ne "NULL" && [branch_buffer [$driver getInst]]} {
+            set name [[$driver getInst] getName]
+            if {![dict exists $depths $name] || [dict get $depths $name] > $depth} {
+                dict set depths $name $depth
+            }
+            incr depth
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+    }
+}
+
+set before_shortfall [hold_shortfall]
+set before_hold [worst_slack -min -corner ff]
+set balanced 0
+foreach entry [lsort -integer -index 1 [lsort -index 0 [lmap {name depth} $depths {list $name $depth}]]] {
+    set inst [$block findInst [lindex $entry 0]]
+    set original [$inst getMaster]
+    set kept $original
+    set least [hold_shortfall]
+    set setup [worst_slack -max -corner ss]
+    set hold [worst_slack -min -corner ff]
+    set slews [sta::max_slew_violation_count]
+    regexp {^(.*_)([A-Z]+)$} [$original getName] -> stem flavour
+    foreach other {R L SL} {
+        set alternative [[ord::get_db] findMaster $stem$other]
+        if {$other eq $flavour || $alternative eq "NULL" || [$alternative getWidth] != [$original getWidth]} continue
+        $inst swapMaster $alternative
+        set value [hold_shortfall]
+        if {$value < $least - 0.01 && [worst_slack -max -corner ss] >= min($setup, $branch_setup_floor) &&
+                [worst_slack -min -corner ff] >= $hold && [sta::max_slew_violation_count] <= $slews} {
+            set kept $alternative
+            set least $value
+        }
+    }
+    $inst swapMaster $kept
+    if {$kept ne $original} {
+        incr balanced
+    }
+}
+report_skews "after the branch balance" [trim_skews]
+puts [format "clock trim: %d of %d branch buffers swapped, hold at FF %.1f to %.1f ps, shortfall below %.1f ps %.1f to %.1f ps" \
+    $balanced [dict size $depths] $before_hold [worst_slack -min -corner ff] $hold_target $before_shortfall [hold_shortfall]]
