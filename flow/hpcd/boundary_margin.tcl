@@ -26,3 +26,39 @@ if {abs($before - $after - $boundary_margin) > 1.0} {
     error "boundary margin: the worst slack into the partitions moved from $before to $after ps, not by $boundary_margin ps"
 }
 puts [format "boundary margin: worst slack into the partitions %.1f ps, %.1f ps with the margin" $before $after]
+
+# hold margin at the ring inputs
+# The ring inputs' budgets count from the ring register nearest the mean
+# clock arrival. A session with both corners loaded, like this one, takes
+# u_registers.snapshot[101], while the one-corner sessions of sign-off and
+# flat timing at FF take a register up to 10 ps earlier: in top-route-8,
+# ring_in_data[1] into register_address[1] held by 12.3 ps here and by
+# 2.6 ps in flat timing in shift mode, measured from register_address[7].
+# The registers that the ring inputs reach therefore carry 10 ps more hold
+# uncertainty in this session.
+set ring_hold_margin 10.0
+set ring_inputs [get_ports ring_in_*]
+proc ring_hold_slack {} {
+    set path [find_timing_paths -from $::ring_inputs -path_delay min -corner ff]
+    if {$path eq ""} {
+        error "boundary margin: no hold path starts at the ring inputs"
+    }
+    return [get_property $path slack]
+}
+set before [ring_hold_slack]
+set ring_clock_pins {}
+foreach path [find_timing_paths -from $ring_inputs -path_delay min -corner ff -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    foreach cell_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin]] {
+        if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+            lappend ring_clock_pins $cell_pin
+        }
+    }
+}
+set_clock_uncertainty -hold [expr {8.0 + $ring_hold_margin}] $ring_clock_pins
+set after [ring_hold_slack]
+if {abs($before - $after - $ring_hold_margin) > 1.0} {
+    error "boundary margin: the worst hold slack from the ring inputs moved from $before to $after ps, not by $ring_hold_margin ps"
+}
+puts [format "boundary margin: worst hold slack from the ring inputs %.1f ps, %.1f ps with the margin, at %d registers" \
+    $before $after [llength $ring_clock_pins]]
