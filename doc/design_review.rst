@@ -292,7 +292,7 @@ on copies, and on the top synthesized with the revision register.
    * - 40
      - The hold fix rested on one path. On the routed top of release 1.1, 18 endpoints at FF are below 5 ps, 166 below 12 ps and 2,775 below 22 ps, so the loss from global routing to the extracted layout is common, and a 22 ps margin would buffer up to 2,742 endpoints.
      - minor
-     - Every endpoint's hold was compared between global routing's estimate and the extracted layout. An 18 ps margin at the top did not converge, and the loss was traced to clock nets that the estimate cannot follow, so both levels keep 12 ps at global routing, and hold is repaired once more on the extracted layout by threshold voltage swaps that change no wire, clock gates first (Changes in metal, Other changes of release 1.2).
+     - Every endpoint's hold was compared between global routing's estimate and the extracted layout. An 18 ps margin at the top did not converge, and the loss was traced to clock nets that the estimate cannot follow, so both levels keep 12 ps at global routing, and hold is repaired once more on the extracted layout by threshold voltage swaps that change no wire, clock gates first. At the top, where those swaps left -0.6 ps, the ECO stage's clock trim first balances the branches of the register tree on the extracted wires (Changes in metal, Other changes of release 1.2).
      - The hold stage of each level (``make part-hold``, ``make top-hold``) and flat timing at FF of release 1.2.
    * - 41
      - A group takes 7.02 um of row and 1.895 um2, not 5.67 um and 1.53 um2, and its tie net has more pins than stated.

@@ -56,18 +56,27 @@ sites nearest its anchor, in rows of either orientation, and the group
 spreads over about 4 um. Cells that the placer has already legalized do not
 move.
 
-=============  =====  ========  ===========  =====  ==========================
-Level          Pitch  Lattice   Added for    Cells  Share of the logic cells
-                      groups    the reach
-=============  =====  ========  ===========  =====  ==========================
-hpcd_part      22 um  49        0            735    1.20% of 61,470
-hpcd           30 um  40        6            698    5.07% of 13,778
-=============  =====  ========  ===========  =====  ==========================
+At the top, repair on the global route puts repeaters on the partition
+buses in margins where no logic stands at placement, so the top's
+global-route stage adds groups once more after that repair
+(``flow/hpcd/repair_spares.tcl``). They stand at the logic cell furthest
+from any group until every logic cell is within 20 um of one, as at
+placement. Their cells are legalized with every other cell held in place,
+their spare flops are clocked from the nearest leaf of the ungated register
+tree, which is built by then, and the new nets are routed incrementally.
 
-The figures are those of the placement stage in runs part-route-4 and
-top-route-7. The top's count holds the eight tie high cells of the metal
-revision. On the final partition every logic cell lies within 16.4 um of a
-spare of each type. In the partition a 22 um lattice gives about 1% and no
+=============  =====  ========  ===========  ============  =====  ==========================
+Level          Pitch  Lattice   Added for    Added after   Cells  Share of the logic cells
+                      groups    the reach    repair                on the final database
+=============  =====  ========  ===========  ============  =====  ==========================
+hpcd_part      22 um  49        0            none          735    1.14% of 64,610
+hpcd           30 um  40        6            9             833    4.86% of 17,141
+=============  =====  ========  ===========  ============  =====  ==========================
+
+The figures are those of runs part-route-4 and top-route-8, read by the
+spare check on the final databases. The top's count holds the eight tie
+high cells of the metal revision. Every logic cell lies within 16.4 um of a
+spare of each type in the partition and within 20.5 um at the top. In the partition a 22 um lattice gives about 1% and no
 group needs to be added for the reach. A 24 um lattice gave fewer
 cells (46 groups on the placement of release 1.1) but needed 10 groups
 added off the lattice, between the SRAM stacks. The top's own logic lies in the hub, along the channels and in
@@ -94,7 +103,9 @@ clock tree             the spare flops are sinks of the core clock's tree; they
                        flops out by name, although they are fixed like the
                        strip's registers
 repair, hold repair    every spare but the flops is dont_touch; no spare lies on
-                       a timing path, so the resizer finds nothing to repair there
+                       a timing path, so the resizer finds nothing to repair there.
+                       At the top, groups are added after the repair on the
+                       global route where its repeaters lie beyond the reach
 ECO stage swaps        the swaps follow failing paths and slew violations, which
                        spares are not on; the stage's swap list shows any change
 hold stage             the swaps take cells on hold paths, which spares are
@@ -121,7 +132,7 @@ if a chain holds one.
 
 The project's spare check (``make check-spares``) reads the final database
 of each level. It compares them with the list that the spare step wrote at
-placement, lists every group with its cells and place, gives the largest
+placement, at the top joined with the groups added after repair, lists every group with its cells and place, gives the largest
 distance from a logic cell to the nearest spare of each cell type, and
 fails when a spare is missing, has moved or changed its cell, has an input
 that is not on its group's tie net (a flop's clock not on a clock net), has
@@ -249,6 +260,31 @@ the other cells on their paths. A swap is kept where it leaves the least
 summed shortfall below the target, setup at SS no worse than before or
 than 5 ps, hold at FF no worse, and no new slew miss. Both levels keep
 12 ps at global routing.
+
+At the top these swaps left hold at -0.6 ps (run top-route-7). Its worst
+paths were register-to-register hops whose launch and capture registers
+stand side by side on different branches of the top's register tree.
+Extraction put the branches up to 23 ps apart, where the global route's
+estimate had balanced them, because the estimate takes one capacitance per
+layer, which suits a wire with neighbours, and a clock wire that runs alone
+over the margins extracts at about half of it. The top's clock trim in the
+ECO stage therefore ends with a branch balance on the extracted wires. The
+leaf and branch buffers that clock either end of a path below the 12 ps
+target, leaves first, take the threshold voltage that leaves the least
+summed shortfall, with setup at SS above 15 ps (the 5 ps floor and the
+10 ps boundary margin, which that session applies later), hold at FF no
+worse and no new slew miss. The trunks and the delay line keep the trim
+that aims them at the partitions. In run top-route-8 it swapped 167 of 240
+such buffers and took hold at FF from -3.3 ps to +7.1 ps before the hold
+stage, which ended at +8.3 ps.
+
+The budgets of the top's ring inputs count from the ring register nearest
+the mean clock arrival, and a session with both corners loaded, like the
+flow's, takes another register than a one-corner session at FF, as in
+sign-off and flat timing. In run top-route-8 that put ``ring_in_data[1]``
+into ``register_address[1]`` at +12.3 ps in the flow and +2.6 ps in flat
+timing in shift mode. The registers that the ring inputs reach therefore
+carry 10 ps more hold uncertainty in the top's ECO and hold stages.
 
 Buffers added on the extracted layout, with only their nets routed again
 in the scratch session of the metal-only ECO stage, were tried first on

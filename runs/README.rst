@@ -81,6 +81,8 @@ top-route-7              hpcd       clock tree         -982.0  -1.023       +6.1
 top-route-7              hpcd       global route       +6.1    0            +12.0  0         not run   104,511 um2, 60%
 top-route-7              hpcd       hold swaps         +23.2   0            -0.6   0         0 router  104,511 um2, 60%
 top-timing-7             hpcd       signoff --only     +23.2   0            -0.6   0         not run   not recorded
+top-route-8              hpcd       global route       +6.1    0            +12.0  0         not run   104,511 um2, 60%
+top-route-8              hpcd       hold swaps         +42.5   0            +8.3   0         0 router  104,528 um2, 60%
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -171,4 +173,10 @@ PASS with setup +6.4 ps and hold +8.9 ps.
 output strip's trunk had taken the spare flops for strip registers) and the
 top rebuilt with it fixed, a 12 ps hold margin at global routing and the
 hold stage.
-``hpcd_route.png`` is now the routed top of top-route-7, drawn the same way.
+``top-route-8.rst`` records the cause of the top's hold at FF (branches of
+the top's register tree that extraction put up to 23 ps apart, since a
+clock wire alone extracts at half the per-layer estimate), the branch
+balance added to the top's clock trim, a hold margin at the ring inputs,
+whose budgets count from a different register in one-corner sessions, and
+spare groups added after the repair on the global route.
+``hpcd_route.png`` is now the routed top of top-route-8, drawn the same way.

@@ -12,7 +12,7 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of top-route-7, with the spare groups, on the
+The picture is the routed top of top-route-8, with the spare groups, on the
 grid built for the partitions' current: the equalizer tile's notch in the north-west, P0, P1
 and P2 along the south arm, P3 in the east arm beside the hub with its two
 output buffer stacks, and the output strip on the west edge. The top's clock
@@ -179,8 +179,9 @@ line and routing at another count gives other wires. `ROUTE_THREADS` sets
 detailed routing alone, which holds about 25 GB at 12 threads on the
 partition, and `ECO_THREADS` the ECO stage. The ECO stage swaps cells to another threshold
 voltage on the extracted database and keeps every wire: at the top it first
-trims the clock skew between the top's registers and the partitions', then
-both levels repair setup and slew. The hold stage then swaps clock gates,
+trims the clock skew between the top's registers and the partitions' and
+balances the branches of the top's register tree for hold, then both levels
+repair setup and slew. The hold stage then swaps clock gates,
 registers and data-path cells to other threshold voltages on the extracted
 wires where that raises hold at FF toward 12 ps (`doc/eco.rst`, Other
 changes of release 1.2).
