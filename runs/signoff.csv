@@ -2,19 +2,19 @@ name,figure,value
 hpcd,bench_cycles_per_frame,255
 hpcd,bench_sustained_from_ns,1251.5
 hpcd,bench_sustained_to_ns,6770.5
-hpcd,cell_area_um2,2600.43
+hpcd,cell_area_um2,2707.89
 hpcd,core_area_um2,174283
 hpcd,die_area_um2,176136
 hpcd,excepted_endpoints,964
 hpcd,exceptions,9
-hpcd,hold_slack_ns,0.005038
+hpcd,hold_slack_ns,0.008273
 hpcd,max_delays_ns,10.941
 hpcd,period_ns,0.941
 hpcd,power_mw,305.879
-hpcd,setup_slack_ns,0.005294
-hpcd,synth_cells,11243
+hpcd,setup_slack_ns,0.042464
+hpcd,synth_cells,11312
 hpcd,timed_endpoints,14082
-hpcd,wire_length_um,380394
+hpcd,wire_length_um,381877
 hpcd_part,bench_cycles_per_frame,255
 hpcd_part,bench_sustained_from_ns,1251.5
 hpcd_part,bench_sustained_to_ns,6770.5
