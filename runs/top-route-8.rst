@@ -135,6 +135,50 @@ the eight revision tie high cells beside them, 17,141 logic cells, every
 logic cell within 20.51 um of a spare of each type (at
 ``clkbuf_5_25_0_clk_regs``), against the 25 um bar.
 
+Sign-off
+--------
+
+``signoff run signoff/hpcd.toml -j 6`` (top-signoff-8), the whole run, on
+the partition's views and report of part-route-4 and part-signoff-8::
+
+    SIGNOFF FAIL hpcd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+            fail cell_area_um2: 2707.9, recorded as 2600.4 (within 52)
+            fail setup_slack_ns: 0.042464, recorded as 0.005294 (within 0.0188)
+
+Every check of the design passed. ``record`` failed because
+``runs/signoff.csv`` still held the top's figures of release 1.0, from
+which setup and cell area have moved. They were renewed by ``signoff run
+signoff/hpcd.toml --record --only size,placement,slack,routing`` with its
+own output folder (record-8), which wrote eight figures. The whole run was
+not repeated after that. From the whole run:
+
+=====================================  ====================  =====================
+Figure                                 release 1.1           top-signoff-8
+=====================================  ====================  =====================
+setup at SS, func (views)              +6.1 ps               +42.5 ps
+hold at FF, func and shift (views)     +2.3 ps               +8.3 ps
+port skew at SS, clk                   21.3 ps               27.0 ps
+slew, worst of 320 ps                  315.3 ps              286.5 ps
+drop, VDD and VSS (signoff ir)         0.956%, 0.819%        0.961%, 0.824%
+mutants, all and control               27 of 30, 14 of 20    27 of 30, 15 of 20
+coverage, lines and branches           99.7%, 97.7%          99.7%, 97.7%
+power at the workload (estimate)       305.9 mW              308.1 mW
+DRC, LVS, routing                      pass                  pass, 258 rules; 0 violations, shorts, opens
+=====================================  ====================  =====================
+
+The hold figure through the views is the return mux's scan hop
+``u_return.low_data[69]`` into ``low_data[64]`` in both modes. The worst
+setup path is ``u_output.fetched_bank`` into ``out_data[30]``. Port skew
+at SS is 27.0 ps against 37.9 ps in top-route-7. The input stage's port
+registers were the latest there (``u_input.port_data[63]`` at 544.8 ps
+against a mean of 506.9 ps) and are the earliest now (``port_data[76]`` at
+480.9 ps against 507.9 ps), after the branch balance swapped buffers of
+their branches. That was read from the two reports and not traced further. The project's
+checks beside it passed: SLVT 0.9% of the top's standard cells (13.4% in
+the partition), the spare check, scan shift through the four chains of
+8,001 to 8,005 flops with 512 bits each, and the four-state simulation on
+the RTL and the final netlist.
+
 Flat timing
 -----------
 
@@ -151,4 +195,29 @@ Hold at FF is +8.3 ps in func mode, on a scan hop in the return mux
 (``u_return.low_data[69]`` into ``low_data[64]``), and +5.6 ps in shift
 mode on ``ring_in_data[1]`` into ``register_address[1]``. Setup at SS,
 +6.5 ps, is the partition's own worst path, as in flat-7.
+
+Views and drop
+--------------
+
+``make check-views`` on flat-8's joined parasitics, ten worst paths per
+list, view against flat timing at the ports (positive is optimistic, bar
+10 ps)::
+
+    hpcd in setup: 149 paths, pass        most optimistic +3.2 at ring_in_data[3]
+    hpcd out hold: 210 paths, pass        most optimistic +2.2 at ring_out_data[1]
+    hpcd_part in setup: 540 paths, pass   most optimistic +7.8 at u_part1/cfg_max_passes[0]
+    hpcd_part out hold: 692 paths, pass   most optimistic +5.2 at u_part1/ul_data[97]
+
+On release 1.1's databases with its views the same lists read +37.2,
++21.4, +82.4 and +76.6 ps. ``make check-ir-top`` gives 0.779% on VDD and
+0.834% on VSS, and the summed drop of ``make check-ir`` is 1.423% and
+1.475% against the 3% limit.
+
+Trial ECO
+---------
+
+``make eco-synth metal-eco LEVEL=hpcd ECO=trial-1`` on a copy of this
+top's final database took the same four spares of group 43 as on
+top-route-7 and routed the same seven nets, with 18,418 nets held, 0
+router violations and no wire difference against the final database.
 

@@ -26,15 +26,18 @@ build folder, gives SIGNOFF PASS for the partition and for the top, and
 every one of the project's own checks passes (`runs/release-1.1.rst`).
 The main branch has since added spare cell groups at both levels, a metal
 revision register at ring address 0x04, a metal-only ECO stage
-(`doc/eco.rst`), timing views whose checks follow the slews, and a hold
-stage of threshold voltage swaps on the extracted wires. The partition
-rebuilt on it is SIGNOFF PASS with setup +6.4 ps and hold +8.9 ps at FF
-(`runs/part-route-4.rst`). The top rebuilt on it (`runs/top-route-7.rst`)
-meets setup at SS by 23.2 ps but misses hold at FF by 0.6 ps on one
-input-stage scan hop, its port skew is 37.9 ps against 21.3 ps in release
-1.1, and the spare check fails on one repair buffer at its east edge. The
-trial metal ECO on that top passes `frozen`, `equiv` and `gatesim`. No
-whole `make signoff` has been run on the main branch. The targets table below still
+(`doc/eco.rst`), timing views whose checks follow the slews, a hold
+stage of threshold voltage swaps on the extracted wires, and at the top a
+branch balance of the register tree for hold and spare groups added after
+the repair on the global route. The partition rebuilt on it is SIGNOFF PASS
+with setup +6.4 ps and hold +8.9 ps at FF (`runs/part-route-4.rst`). The
+top rebuilt on it (`runs/top-route-8.rst`) passed every check of the design
+in its whole sign-off run: setup +42.5 ps at SS and hold +8.3 ps at FF
+through the views in both modes, and port skew 27.0 ps. That run failed
+only `record`, on the figures of release 1.0 that it compares with, which
+were then renewed. Flat timing holds +8.3 ps at FF in func mode and +5.6 ps
+in shift mode, and the spare check passes at both levels. No whole `make
+signoff` has been run on the main branch. The targets table below still
 gives release 1.1's figures. The top's power grid
 was designed for the current that the partitions and SRAMs draw where the
 sign-off analysis feeds them (`runs/top-grid-1.rst`), which took the top's
@@ -76,10 +79,10 @@ passed on both levels, on 52 of the partition's 256 windows and on 361 of
 the top's 1,802 windows (release-1.1). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
-`signoff/pending` lists the misses of the main branch's top (hold at FF,
-flat timing and the spare check, from top-route-7). In release 1.1 it was
-empty, and flat hold at FF was +2.3 ps, against +5.0 ps in release 1.0, on a scan hop inside the top that hold repair at global
-routing left unbuffered (`runs/release-1.1.rst`). The views of the main
+`signoff/pending` is empty on the main branch, as it was in release 1.1,
+where flat hold at FF was +2.3 ps, against +5.0 ps in release 1.0, on a
+scan hop inside the top that hold repair at global routing left unbuffered
+(`runs/release-1.1.rst`). The views of the main
 branch are within 10 ps of flat timing at the ports on release 1.1's
 databases, so the top's ECO stage aims 10 ps beyond them into the
 partitions, against 50 ps in release 1.1 (`doc/eco.rst`).
