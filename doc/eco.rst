@@ -264,8 +264,9 @@ than 5 ps, hold at FF no worse, and no new slew miss. Both levels keep
 At the top these swaps left hold at -0.6 ps (run top-route-7). Its worst
 paths were register-to-register hops whose launch and capture registers
 stand side by side on different branches of the top's register tree.
-Extraction put the branches up to 23 ps apart, where the global route's
-estimate had balanced them, because the estimate takes one capacitance per
+Extraction moved the registers of one branch about 23 ps earlier and those
+of its neighbour about 8 ps, where the global route's estimate had balanced
+them, because the estimate takes one capacitance per
 layer, which suits a wire with neighbours, and a clock wire that runs alone
 over the margins extracts at about half of it. The top's clock trim in the
 ECO stage therefore ends with a branch balance on the extracted wires. The

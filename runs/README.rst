@@ -174,7 +174,7 @@ output strip's trunk had taken the spare flops for strip registers) and the
 top rebuilt with it fixed, a 12 ps hold margin at global routing and the
 hold stage.
 ``top-route-8.rst`` records the cause of the top's hold at FF (branches of
-the top's register tree that extraction put up to 23 ps apart, since a
+the top's register tree that extraction moved by 8 and 23 ps, since a
 clock wire alone extracts at half the per-layer estimate), the branch
 balance added to the top's clock trim, a hold margin at the ring inputs,
 whose budgets count from a different register in one-corner sessions, and

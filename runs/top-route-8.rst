@@ -1,5 +1,5 @@
 top-route-8: the top's register tree balanced for hold, spares after repair
-==========================================================================
+===========================================================================
 
 The top was rebuilt from its global route against the partition of
 part-route-4, with two changes: the ECO stage's clock trim now balances the
@@ -17,17 +17,17 @@ launch and capture registers sit a few microns apart but hang on different
 branches of the top's register tree. The early clock arrival of every top
 register at FF was read on the global route's estimate (5_1_grt) and on
 the extracted layout (6_final) of top-route-7. Extraction put every
-register earlier, by 0.3 to 31.7 ps (median 12.6 ps), so two branches that
-the estimate had balanced ended up to 23 ps apart:
+register earlier, by 0.3 to 31.7 ps (median 12.6 ps), and it moved two
+branches that the estimate had balanced by different amounts:
 
-==============================  ===========  ===========  =============  ============
-Register                        Estimate ps  Extracted    Leaf buffer    Branch
-==============================  ===========  ===========  =============  ============
-u_input.port_data[98] (launch)  292.0        269.0        leaf_143       clkbuf_1_1_*
-u_input.deal_data[98] (capture) 295.1        286.8        leaf_150       clkbuf_1_0_*
-u_input.port_data[106]          291.0        268.4        leaf_141       clkbuf_1_1_*
-u_input.port_data[95]           295.3        286.5        leaf_144       clkbuf_1_0_*
-==============================  ===========  ===========  =============  ============
+===============================  ===========  ============  ===========  ============
+Register                         Estimate ps  Extracted ps  Leaf buffer  Branch
+===============================  ===========  ============  ===========  ============
+u_input.port_data[98] (launch)   292.0        269.0         leaf_143     clkbuf_1_1_*
+u_input.deal_data[98] (capture)  295.1        286.8         leaf_150     clkbuf_1_0_*
+u_input.port_data[106] (launch)  291.0        268.4         leaf_141     clkbuf_1_1_*
+u_input.port_data[95] (capture)  295.3        286.5         leaf_144     clkbuf_1_0_*
+===============================  ===========  ============  ===========  ============
 
 Along branch 1_1 each net's wire capacitance extracted at about half of the
 estimate, while along branch 1_0 it matched within 10%::
@@ -220,4 +220,21 @@ Trial ECO
 top's final database took the same four spares of group 43 as on
 top-route-7 and routed the same seven nets, with 18,418 nets held, 0
 router violations and no wire difference against the final database.
+
+``signoff run eco/trial-1/hpcd_trial.toml -j 4`` with its own output
+folder (trial-eco-3), the whole run of the copy::
+
+    SIGNOFF FAIL hpcd-trial-1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+            error run: runs/signoff.csv has no row for hpcd-trial-1: run once with --record, and commit it
+
+``frozen`` found 0 changes to base layers, pins and outline against this
+top's final database, with ``nets_rerouted`` 7, ``cells_added`` 1 and
+``cells_removed`` 1. ``equiv`` proved 213 outputs and 2,994 registers
+equal to the RTL with revision bit 0 set, ``gatesim`` passed the ring test
+with ``+revision=1`` on the synthesized and final netlists, and slack,
+DRC, LVS, routing and the drop passed with the figures of top-signoff-8
+(setup +42.5 ps, hold +8.3 ps). ``record`` had no figures of the trial to
+compare with. They were written by ``signoff run
+eco/trial-1/hpcd_trial.toml --record --only
+bench,size,placement,slack,routing,power,exceptions`` (trial-record-3).
 

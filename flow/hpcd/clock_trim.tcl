@@ -138,10 +138,11 @@ if {[trim_cost $trimmed] < [trim_cost $base]} {
 
 # branch balance for hold
 # Global routing estimates a wire with one capacitance per layer, and a clock
-# wire that runs alone extracts at about half of that, so branches of the
-# register tree that were balanced on the estimate reach their registers up
-# to 23 ps apart on the extracted wires (top-route-7: clknet_1_1_0_clk_regs,
-# 43 um of M4, 8.98 fF estimated and 4.11 fF extracted). The leaf and branch
+# wire that runs alone extracts at about half of that. Branches of the
+# register tree that were balanced on the estimate therefore move apart on
+# the extracted wires (top-route-7: the input stage's registers 23 ps earlier
+# on one branch and 8 ps on its neighbour; clknet_1_1_0_clk_regs, 43 um of
+# M4, 8.98 fF estimated and 4.11 fF extracted). The leaf and branch
 # buffers that clock either end of a path below the hold target, leaves
 # first, take the threshold voltage that leaves the least hold shortfall at
 # FF. The partition trunks, the delay line and the strip trunk keep the trim
