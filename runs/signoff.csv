@@ -15,6 +15,22 @@ hpcd,setup_slack_ns,0.042464
 hpcd,synth_cells,11312
 hpcd,timed_endpoints,14082
 hpcd,wire_length_um,381877
+hpcd-trial-1,bench_cycles_per_frame,255
+hpcd-trial-1,bench_sustained_from_ns,1251.5
+hpcd-trial-1,bench_sustained_to_ns,6770.5
+hpcd-trial-1,cell_area_um2,2707.89
+hpcd-trial-1,core_area_um2,174283
+hpcd-trial-1,die_area_um2,176136
+hpcd-trial-1,excepted_endpoints,964
+hpcd-trial-1,exceptions,9
+hpcd-trial-1,hold_slack_ns,0.008273
+hpcd-trial-1,max_delays_ns,10.941
+hpcd-trial-1,period_ns,0.941
+hpcd-trial-1,power_mw,308.047
+hpcd-trial-1,setup_slack_ns,0.042464
+hpcd-trial-1,synth_cells,11312
+hpcd-trial-1,timed_endpoints,14082
+hpcd-trial-1,wire_length_um,381896
 hpcd_part,bench_cycles_per_frame,255
 hpcd_part,bench_sustained_from_ns,1251.5
 hpcd_part,bench_sustained_to_ns,6770.5

@@ -235,6 +235,12 @@ with ``+revision=1`` on the synthesized and final netlists, and slack,
 DRC, LVS, routing and the drop passed with the figures of top-signoff-8
 (setup +42.5 ps, hold +8.3 ps). ``record`` had no figures of the trial to
 compare with. They were written by ``signoff run
-eco/trial-1/hpcd_trial.toml --record --only
-bench,size,placement,slack,routing,power,exceptions`` (trial-record-3).
+eco/trial-1/hpcd_trial.toml --record`` with ``--only
+bench,size,placement,slack,routing,power,exceptions`` (trial-record-3)
+and ``--only constrained`` (trial-record-3b), each with its own output
+folder, and the whole run of the trial was not repeated after that.
+
+The top's ECO, hold and final stages were run once more after a comment in
+``flow/hpcd/clock_trim.tcl`` changed, and gave the same final netlist, DEF
+and swap lists byte for byte.
 
