@@ -73,8 +73,9 @@ hpcd_part      22 um  49        0            none          735    1.14% of 64,61
 hpcd           30 um  40        6            9             833    4.86% of 17,141
 =============  =====  ========  ===========  ============  =====  ==========================
 
-The figures are those of runs part-route-4 and top-route-8, read by the
-spare check on the final databases. The top's count holds the eight tie
+The figures are those of release 1.2, which rebuilt the layouts of runs
+part-route-4 and top-route-8, read by the spare check on the final
+databases. The top's count holds the eight tie
 high cells of the metal revision. Every logic cell lies within 16.4 um of a
 spare of each type in the partition and within 20.5 um at the top. In the partition a 22 um lattice gives about 1% and no
 group needs to be added for the reach. A 24 um lattice gave fewer
@@ -221,10 +222,16 @@ reaches the top as a new partition GDS and views. The top's own metal then
 stays as it is, and the top is signed off again with the new partition
 (its ``levels`` check needs the partition's own PASS on the same GDS).
 
-The stage is tried on a copy of the routed top of release 1.2 with a change
-list that sets one revision bit and puts spare cells into a few nets without
-changing their function (a buffer, and two inverters in series). Nothing of
-the trial is released.
+The stage was tried on a copy of the routed top of top-route-8, which
+release 1.2 rebuilt, with a change list (``eco/trial-1/changes.tcl``) that
+sets revision bit 0 and puts three spare cells into two data nets of the
+ring output register without changing their function (a buffer, and two
+inverters in series). The stage routed seven nets and held 18,418, and the
+copy's sign-off run found no change to the base layers, pins and outline
+(``frozen``), proved the copy equal to the RTL with revision 0x01
+(``equiv``) and passed the ring test with ``+revision=1`` on its netlists
+(``gatesim``), as recorded in ``runs/top-route-8.rst``. Nothing of the
+trial is released.
 
 Other changes of release 1.2
 ----------------------------

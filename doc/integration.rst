@@ -4,14 +4,15 @@ Enderby-HPCD integration
 ``hpcd`` is delivered as a routed hard block with four ``hpcd_part``
 instances inside. The chip carries eight copies, one for each 100G lane, and
 each copy sits beside the equalizer tile of its own lane. The design is
-signed off in release 1.1 (``runs/release-1.1.rst``), SIGNOFF PASS at both
+signed off in release 1.2 (``runs/release-1.2.rst``), SIGNOFF PASS at both
 levels. Every figure below names the run that produced it (see the runs
 table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
 part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``).
 Release 1.1 rebuilt the partition byte for byte as release 1.0 and the top
-as top-route-5 with the ECO of top-eco-5, so figures of the partition's
-earlier runs hold for both releases, and the top's figures from runs before
-top-route-5 describe release 1.0's grid.
+as top-route-5 with the ECO of top-eco-5. Release 1.2 rebuilt the partition
+as part-route-4 and the top as top-route-8, so figures of those runs hold
+for release 1.2. Figures of earlier runs describe the layouts without spare
+cells.
 
 Placement on the chip
 ---------------------
@@ -242,8 +243,10 @@ ports, setup at SS and hold at FF, and fails where a model is more than
 the top's inputs and 9.6 ps at the partitions' inputs, where the
 partition's clock wire ahead of its first buffer can only be a lumped pin
 load (``check-views`` on copies of that release, views written by the
-current generator). These figures rest on the SRAMs' typical-only views
-and are estimates.
+current generator). In release 1.2 it was 3.2 ps at the top's inputs,
+2.2 ps at its outputs, 7.8 ps at the partitions' inputs and 5.2 ps at
+their outputs. These figures rest on the SRAMs' typical-only views and are
+estimates.
 
 Changes in metal
 ----------------
@@ -413,8 +416,8 @@ Not checked
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* Hold at FF at the top is +2.3 ps in release 1.1 (+5.0 ps in release
-  1.0), on a top scan hop that hold repair at global routing left
-  unbuffered (``runs/release-1.1.rst``).
+* Hold at FF at the top is +8.3 ps through the views in release 1.2
+  (+2.3 ps in release 1.1), and +5.6 ps in flat timing in shift mode, on a
+  ring input (``runs/release-1.2.rst``).
 * The top's insertion delay is about 511 ps at SS (top-signoff-4), since
   its tree waits at its root for the partitions' registers.

@@ -83,6 +83,8 @@ top-route-7              hpcd       hold swaps         +23.2   0            -0.6
 top-timing-7             hpcd       signoff --only     +23.2   0            -0.6   0         not run   not recorded
 top-route-8              hpcd       global route       +6.1    0            +12.0  0         not run   104,511 um2, 60%
 top-route-8              hpcd       hold swaps         +42.5   0            +8.3   0         0 router  104,528 um2, 60%
+release-1.2              hpcd_part  signoff run        +6.4    0            +8.9   0         0 rules   8,740 um2 of cells
+release-1.2              hpcd       signoff run        +42.5   0            +8.3   0         0 rules   2,708 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -180,3 +182,7 @@ balance added to the top's clock trim, a hold margin at the ring inputs,
 whose budgets count from a different register in one-corner sessions, and
 spare groups added after the repair on the global route.
 ``hpcd_route.png`` is now the routed top of top-route-8, drawn the same way.
+``release-1.2.rst`` records release 1.2, one ``make signoff`` from a clean
+clone of commit 5940611 with an empty build folder: SIGNOFF PASS at both
+levels and every own check passed. It
+rebuilt the partition as part-route-4 and the top as top-route-8.

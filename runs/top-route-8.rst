@@ -217,8 +217,8 @@ Trial ECO
 ---------
 
 ``make eco-synth metal-eco LEVEL=hpcd ECO=trial-1`` on a copy of this
-top's final database took the same four spares of group 43 as on
-top-route-7 and routed the same seven nets, with 18,418 nets held, 0
+top's final database took the same four spares as on top-route-7 (the
+tie high cell of revision bit 0 and three cells of group 43) and routed the same seven nets, with 18,418 nets held, 0
 router violations and no wire difference against the final database.
 
 ``signoff run eco/trial-1/hpcd_trial.toml -j 4`` with its own output

@@ -12,7 +12,7 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of top-route-8, with the spare groups, on the
+The picture is the routed top of release 1.2, with the spare groups, on the
 grid built for the partitions' current: the equalizer tile's notch in the north-west, P0, P1
 and P2 along the south arm, P3 in the east arm beside the hub with its two
 output buffer stacks, and the output strip on the west edge. The top's clock
@@ -20,72 +20,106 @@ tree is drawn in strong blue, the partitions' clock wires in light blue, and
 signal wire density in yellow to red. `runs/hpcd_part_route.png` shows the
 routed partition of release 1.0.
 
-**Release 1.1 is signed off; the main branch is not.** Release 1.1 is
-commit 3bf22ed. One `make signoff` from a clean clone of it, with an empty
-build folder, gives SIGNOFF PASS for the partition and for the top, and
-every one of the project's own checks passes (`runs/release-1.1.rst`).
-The main branch has since added spare cell groups at both levels, a metal
-revision register at ring address 0x04, a metal-only ECO stage
-(`doc/eco.rst`), timing views whose checks follow the slews, a hold
-stage of threshold voltage swaps on the extracted wires, and at the top a
-branch balance of the register tree for hold and spare groups added after
-the repair on the global route. The partition rebuilt on it is SIGNOFF PASS
-with setup +6.4 ps and hold +8.9 ps at FF (`runs/part-route-4.rst`). The
-top rebuilt on it (`runs/top-route-8.rst`) passed every check of the design
-in its whole sign-off run: setup +42.5 ps at SS and hold +8.3 ps at FF
-through the views in both modes, and port skew 27.0 ps. That run failed
-only `record`, on the figures of release 1.0 that it compares with, which
-were then renewed. Flat timing holds +8.3 ps at FF in func mode and +5.6 ps
-in shift mode, and the spare check passes at both levels. No whole `make
-signoff` has been run on the main branch. The targets table below still
-gives release 1.1's figures. The top's power grid
-was designed for the current that the partitions and SRAMs draw where the
-sign-off analysis feeds them (`runs/top-grid-1.rst`), which took the top's
-drop from 3.45% to 0.96% on VDD and from 3.43% to 0.82% on VSS. Release 1.0
-(commit 8abbdcf) was SIGNOFF OPEN at the top on that drop.
+**Release 1.2 is signed off.** Release 1.2 is commit 5940611. One `make
+signoff` from a clean clone of it, with an empty build folder, gives
+SIGNOFF PASS for the partition and for the top, and every one of the
+project's own checks passes (`runs/release-1.2.rst`). Release 1.2 makes the
+block ready for changes in metal alone. Both levels carry spare cell groups
+(49 in the partition, 55 at the top, every logic cell within 20.5 um of a
+spare of each type), ring register 0x04 reads a metal revision whose eight
+bits are each driven by a tie cell, and a scripted metal-only ECO stage maps
+a change list onto the spares and routes only the changed nets
+(`doc/eco.rst`). The stage was tried on a copy of the routed top with a
+change that sets revision 0x01 and puts three spares into two data nets. The
+sign-off command's `frozen` check found no change to the base layers, pins
+or outline, `equiv` proved the copy equal to the RTL with that revision, and
+the gate-level bench read it back (`runs/top-route-8.rst`). Nothing of the
+trial is released. Hold at FF at the top is +8.3 ps through the views,
+against +2.3 ps in release 1.1, and the timing views of both levels are
+within 8 ps of flat timing at their ports. The top's power grid was designed
+for the current that the partitions and SRAMs draw where the sign-off
+analysis feeds them (`runs/top-grid-1.rst`). Release 1.0 (commit 8abbdcf)
+was SIGNOFF OPEN at the top on the drop.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.1 ps (70 threshold voltage swaps, one of them a register) | release-1.1 |
-| Core clock at SS, top | 941 ps, setup met | +6.1 ps on the partitions' timing views, func and shift | release-1.1 |
-| Hold at FF | met | partition +8.4 ps; top +2.3 ps (+5.0 ps in release 1.0) | release-1.1 |
-| Flat timing of both levels | met | func SS setup +6.1 ps, hold +19.1 ps; FF hold +2.3 ps; shift SS hold +17.5 ps, FF hold +2.3 ps; the partitions' parasitics joined into the top's | flat-timing in release-1.1 |
-| Port clock skew | within 47 ps of the mean | partition 21.7 ps; top 21.3 ps | release-1.1 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels; top slew 315.3 ps at worst against 320 ps | release-1.1 |
-| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | bench |
-| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | bench, gatesim |
+| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.4 ps, func; +4,690.4 ps in shift | release-1.2 |
+| Core clock at SS, top | 941 ps, setup met | +42.5 ps on the partitions' timing views, func; +4,960.6 ps in shift | release-1.2 |
+| Hold at FF | met | partition +8.9 ps; top +8.3 ps, func and shift (+2.3 ps in release 1.1) | release-1.2 |
+| Flat timing of both levels | met | func SS setup +6.5 ps, hold +10.7 ps; func FF hold +8.3 ps; shift SS hold +10.7 ps, FF hold +5.6 ps; the partitions' parasitics joined into the top's | flat-timing in release-1.2 |
+| Port clock skew | within 47 ps of the mean | partition 29.2 ps; top 27.0 ps | release-1.2 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels; slew 299.8 ps (partition) and 286.5 ps (top) at worst against 320 ps | release-1.2 |
+| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | release-1.2 |
+| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | release-1.2 (bench, gatesim) |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.636% and 0.642%; top 0.956% and 0.819% in `signoff run`, 0.774% and 0.829% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.410% and 1.471% (VDD, VSS), estimates | release-1.1 |
-| Partition utilization | 52% | 52.0% (cells and macros over the core) | floorplan check in release-1.1 |
-| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.1 |
-| Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 59% of its derated tracks | top-route-2, floorplan check |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.1 |
-| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.1 |
-| SLVT share | at most 32% | partition 13.6%, top 0.5% of the standard cells, routed | check-slvt in release-1.1 |
-| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,243 at the top (DECODERS = 2) | synthesis |
-| Coverage on RTL | 90% of lines and branches | the bars pass at both levels (top lines 99.7%, branches 97.7%) | release-1.1 |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 14 of 20, partition 27 of 30 and 18 of 20 | release-1.1 |
-| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in release-1.1 |
-| Power at the workload | none given | partition 67.0 mW, top with four partitions 305.9 mW (estimates) | release-1.1 |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.644% and 0.641%; top 0.961% and 0.824% in `signoff run`, 0.779% and 0.834% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.423% and 1.475% (VDD, VSS), estimates | release-1.2 |
+| Partition utilization | 52% | 52.39% with the spares, 51.99% without (cells and macros over the core) | floorplan check in release-1.2 |
+| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.2 |
+| Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 58% of its derated tracks (333 nets on 572) | floorplan check in release-1.2 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.2 |
+| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.2 |
+| SLVT share | at most 32% | partition 13.4%, top 0.9% of the standard cells, routed | check-slvt in release-1.2 |
+| Spare cells | about 1% of each level, every cell within about 20 um | partition 49 groups, 735 cells, 1.14% of 64,610 logic cells, within 16.4 um; top 55 groups, 825 cells and 8 revision tie cells, 4.86% of 17,141, within 20.5 um | check-spares in release-1.2 |
+| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,312 at the top at synthesis (DECODERS = 2) | release-1.2 |
+| Coverage on RTL | 90% of lines and branches | partition 99.6% and 97.8%, top 99.7% and 97.7% | release-1.2 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 15 of 20, partition 29 of 30 and 18 of 20 | release-1.2 |
+| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in release-1.2 |
+| Power at the workload | none given | partition 67.3 mW, top with four partitions 308.0 mW (estimates) | release-1.2 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
 timing row; `doc/integration.rst` compares the two. The kit's DRC deck
-passed on both levels, on 52 of the partition's 256 windows and on 361 of
-the top's 1,802 windows (release-1.1). The macros have no
+passed on both levels, 258 rules on 52 of the partition's 256 windows and
+on 361 of the top's 1,802 windows (release-1.2). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
-`signoff/pending` is empty on the main branch, as it was in release 1.1,
-where flat hold at FF was +2.3 ps, against +5.0 ps in release 1.0, on a
-scan hop inside the top that hold repair at global routing left unbuffered
-(`runs/release-1.1.rst`). The views of the main
-branch are within 10 ps of flat timing at the ports on release 1.1's
-databases, so the top's ECO stage aims 10 ps beyond them into the
-partitions, against 50 ps in release 1.1 (`doc/eco.rst`).
+`signoff/pending` is empty. The timing views of both levels are within
+7.8 ps of flat timing at their ports (`make check-views` in release 1.2,
+against 82.4 ps with release 1.1's views), so the top's ECO stage aims
+10 ps beyond them into the partitions, against 50 ps in release 1.1
+(`doc/eco.rst`).
+
+## Release 1.2
+
+Release 1.2 is commit 5940611. It was built from a clean clone with an
+empty build folder and an empty `HOME` by a plain
+
+    make signoff
+
+from 21:41 UTC on 2026-12-27 to 03:21 UTC on 2026-12-28, 5 h 40 min (`runs/release-1.2.rst`):
+
+    SIGNOFF PASS hpcd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpcd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It contains:
+
+- spare cell groups at both levels (inverters, buffer, NAND2, NOR2, AOI21,
+  OAI21, XOR2, AO22 and two scan flops, at RVT, with every input tied), on
+  a 22 um lattice in the partition and a 30 um lattice at the top, with
+  groups added where a logic cell lies more than 20 um from one, and
+  `make check-spares`, which lists every group and fails on a spare that
+  is connected or missing;
+- the revision register at ring address 0x04, whose eight bits each come
+  from a tie low cell with a tie high cell in the abutting site, so that a
+  change of metal flips a bit (`doc/interface.rst`, Registers);
+- the metal-only ECO stage (`make eco-synth metal-eco LEVEL=.. ECO=..`),
+  which maps a change list in `eco/NAME/` onto the nearest free spares,
+  routes only the changed nets with every other net held, and has its own
+  sign-off configuration with a `frozen` table; its trial in
+  `eco/trial-1/` was run on a copy of the routed top and is not released;
+- the fixes of release 1.1's review findings: the top's hold at FF (a
+  branch balance of the register tree on the extracted wires, a hold
+  stage of threshold voltage swaps at both levels, and a hold margin at the
+  ring inputs), tests for surviving mutants, and timing views whose checks
+  follow the slews (`doc/eco.rst`, Other changes of release 1.2).
+
+The hand-off views of both levels are written by that run into
+`build/hpcd_part/views/` and `build/hpcd/views/` (table in
+`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -169,6 +203,7 @@ hold 1.5 times that, which both levels meet.
 | `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's and macro's power spread over its pins, the summed IR drop, and flat timing with the partitions' parasitics joined into the top's |
 | `make check-spares`, `make check-views` | the spare groups of both levels on their final databases, and each level's timing views against flat timing at its ports |
 | `make views` | the hand-off views of both levels (see `doc/integration.rst`) |
+| `make eco-synth metal-eco LEVEL=hpcd ECO=trial-1` | the metal-only ECO stage on a copy of a level's final database, with the change list and RTL patch of `eco/trial-1/` (`doc/eco.rst`) |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates the bench vectors in `tests/cases/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
