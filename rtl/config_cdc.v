@@ -3,6 +3,7 @@ module config_cdc #(
 ) (
     input  wire       ring_clk,
     input  wire       ring_rst_n,
+    input  wire       ring_rst_n_direct,
     input  wire [3:0] ring_max_passes,
     input  wire       ring_write,
     output wire       ring_pending,
@@ -46,7 +47,7 @@ module config_cdc #(
         end
     end
 
-    assign ring_pending = pending | request;
+    assign ring_pending = pending | request | need_sync;
 
     sync_bit u_acknowledge_sync (
         .clk      (ring_clk),
@@ -64,6 +65,8 @@ module config_cdc #(
 
     // core side
     wire request_sync;
+    wire ring_running;
+    reg  armed;
 
     sync_bit u_request_sync (
         .clk      (clk),
@@ -72,22 +75,39 @@ module config_cdc #(
         .data_out (request_sync)
     );
 
-    wire capture = request_sync & ~acknowledge;
+    // The ring's request and holding register are unknown until its reset
+    // reaches its logic, which takes ring_clk edges. The core therefore waits
+    // for the ring to be out of reset, and both synchronizers leave the core
+    // reset together, so request_sync is valid once ring_running is high.
+    sync_bit u_ring_running_sync (
+        .clk      (clk),
+        .reset_n  (rst_n),
+        .data_in  (ring_rst_n_direct),
+        .data_out (ring_running)
+    );
 
-    // after its reset the core asks for the configuration until it has one
+    // A request that is already high when the core starts to listen may have
+    // been raised before the last config write or before either reset, so it
+    // is acknowledged without a copy. The core copies only a request that
+    // rises after it has seen the request low.
     always @(posedge clk) begin
         if (!rst_n) begin
             acknowledge <= 1'b0;
             need <= 1'b1;
+            armed <= 1'b0;
             cfg_max_passes <= MAX_PASSES;
-        end else begin
-            if (capture) begin
-                acknowledge <= 1'b1;
+        end else if (!ring_running) begin
+            acknowledge <= 1'b0;
+            armed <= 1'b0;
+        end else if (request_sync & ~acknowledge) begin
+            acknowledge <= 1'b1;
+            if (armed) begin
                 need <= 1'b0;
                 cfg_max_passes <= (holding > MAX_PASSES) ? MAX_PASSES : holding;
-            end else if (!request_sync) begin
-                acknowledge <= 1'b0;
             end
+        end else if (!request_sync) begin
+            acknowledge <= 1'b0;
+            armed <= 1'b1;
         end
     end
 

@@ -41,19 +41,22 @@ module hpcd (
     wire core_rst_n;
     wire part_rst_n;
     wire ring_reset_n;
+    wire ring_reset_n_direct;
 
     reset_sync u_core_reset (
-        .clk         (clk),
-        .reset_n_in    (rst_n),
-        .reset_n_out   (core_rst_n),
-        .reset_n_early (part_rst_n)
+        .clk            (clk),
+        .reset_n_in     (rst_n),
+        .reset_n_out    (core_rst_n),
+        .reset_n_early  (part_rst_n),
+        .reset_n_direct ()
     );
 
     reset_sync u_ring_reset (
-        .clk         (ring_clk),
-        .reset_n_in    (ring_rst_n),
-        .reset_n_out   (ring_reset_n),
-        .reset_n_early ()
+        .clk            (ring_clk),
+        .reset_n_in     (ring_rst_n),
+        .reset_n_out    (ring_reset_n),
+        .reset_n_early  (),
+        .reset_n_direct (ring_reset_n_direct)
     );
 
     // input and distribution
@@ -283,14 +286,15 @@ module hpcd (
     config_cdc #(
         .MAX_PASSES (MAX_PASSES)
     ) u_config (
-        .ring_clk        (ring_clk),
-        .ring_rst_n      (ring_reset_n),
-        .ring_max_passes (ring_max_passes),
-        .ring_write      (config_write),
-        .ring_pending    (config_pending),
-        .clk             (clk),
-        .rst_n           (core_rst_n),
-        .cfg_max_passes  (cfg_max_passes)
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_reset_n),
+        .ring_rst_n_direct (ring_reset_n_direct),
+        .ring_max_passes   (ring_max_passes),
+        .ring_write        (config_write),
+        .ring_pending      (config_pending),
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .cfg_max_passes    (cfg_max_passes)
     );
 
     // counters

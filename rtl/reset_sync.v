@@ -2,7 +2,8 @@ module reset_sync (
     input  wire clk,
     input  wire reset_n_in,
     output wire reset_n_out,
-    output wire reset_n_early
+    output wire reset_n_early,
+    output wire reset_n_direct
 );
 
     reg meta_n;
@@ -32,5 +33,9 @@ module reset_sync (
 
     // one cycle ahead, for logic that registers the reset once more
     assign reset_n_early = hold_n;
+
+    // low from the assertion on, even with the clock stopped, and high again
+    // two edges before the logic leaves reset
+    assign reset_n_direct = sync_n;
 
 endmodule

@@ -30,17 +30,23 @@ lef = "build/hpcd_part/views/hpcd_part.lef"
 gds = "build/hpcd_part/6_final.gds"
 lib = { slow = "build/hpcd_part/views/hpcd_part_slow.lib", fast = "build/hpcd_part/views/hpcd_part_fast.lib", typical = "build/hpcd_part/views/hpcd_part_typical.lib" }
 
-# chain 0 leaves the ring_clk flops through a lockup latch
+# chain 0 passes from the clk flops to the ring_clk flops through a lockup
+# latch on clk
 [[allow]]
 what = "latch"
 names = ["scan_lockup_0_0"]
-reason = "lockup latch where scan chain 0 passes from the ring_clk flops to the clk flops"
+reason = "lockup latch where scan chain 0 passes from the clk flops to the ring_clk flops, latch on clk"
 
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.acknowledge", "u_config.need", "u_config.request", "u_counters.acknowledge", "u_counters.request"]
 reason = "request, acknowledge and need of the configuration and counter snapshot handshakes, each into a two-stage sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.sync_n"]
+reason = "the ring reset synchronizer's second stage, low from the assertion of ring_rst_n, into a two-stage sync_bit that tells the core side of the configuration handshake whether the ring is out of reset"
 
 [[crossing]]
 scheme = "reset"

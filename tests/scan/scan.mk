@@ -12,7 +12,8 @@ SCAN_PART_REPORT ?= $(BUILD_DIR)/hpcd_part/scan_chains.rpt
 SCAN_TOP_REPORT ?= $(BUILD_DIR)/hpcd/scan_chains.rpt
 
 FOUR_STATE_RTL ?= $(sort $(wildcard rtl/*.v))
-FOUR_STATE_NETLISTS ?= $(BUILD_DIR)/hpcd/1_synth.v $(BUILD_DIR)/hpcd_part/1_synth.v
+# the final netlists of both levels
+FOUR_STATE_NETLISTS ?= $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
 
 # The kit's Verilog models exist in RVT alone, and a cell has the same
 # function at every threshold voltage, so netlists are read with RVT names.
