@@ -385,7 +385,7 @@ was run for them.
    * - hpcd_part 8
      - ``hpcd_part.v`` 34, ``load_valid`` stuck at 1
      - general
-     - None can within the specification. The top keeps ``ld_valid`` high for all 255 beats of a load, sends a gap as a zero beat, and raises ``ld_sof`` only with ``ld_valid``. The partition's response to ``ld_valid`` low inside a load is not specified, so a bench of the partition alone would have to take its expected values from the RTL.
+     - None can within the specification. The top keeps ``ld_valid`` high for all 255 beats of a load, sends a gap as a zero beat, and raises ``ld_sof`` only with ``ld_valid``. The specification takes a beat with ``ld_valid`` low as a zero row, and the top drives ``ld_data`` to zero on every such beat, so the mutant reads the same zero row. No bench drives the partition alone, where non-zero ``ld_data`` on such a beat would show it.
    * - hpcd_part 94
      - ``flip_unit.v`` 555, ``first_read`` term stuck at 1
      - control
@@ -397,3 +397,64 @@ was run for them.
 
 The scores of these runs are top 27 of 30 and 15 of 20 (control bar 70%),
 partition 29 of 30 and 18 of 20.
+
+Review of the configuration crossing
+------------------------------------
+
+Case 46 is a fault of release 1.2's configuration crossing, found by
+simulating power-up from random start states and a config write during a
+long ``rst_n``. The mended crossing (Clocks, resets and modes, and Resets, in
+the specification) was then read against the requirements, without the RTL
+or the bench, by a reader who had no part in it, who traced the cases edge by
+edge at clock periods of 0.941 to 2 ns and 9 to 12 ns. Cases 47 to 53 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - Power-up with every flip-flop at a random value, ``rst_n`` released after 8 ``clk`` cycles and ``ring_rst_n`` after 30 ``ring_clk`` cycles: until the ring reset reaches the ring logic, the ring's request keeps its power-up value, and the core, out of its own reset, copies the unreset holding register, so the first frames use a pass limit of 0 to 3. Second case: ``config`` written with 1, ``rst_n`` low for 200 cycles, a write of 2 during it. The core's request during its reset started a transfer of 1, which the core copied after the reset, so the first frames used 1.
+     - serious
+     - The core listens only while the ring is out of reset, as seen through a synchronizer of the ring reset synchronizer's second stage, and acknowledges without a copy a request that is already high at its first sample after its own reset. The ring then transfers the register as it is.
+     - ``+test=both_resets`` and ``+test=core_reset`` (the runs named in the runs record of this change); gatesim's random starts.
+   * - 47
+     - The plan did not say when the core starts to listen after its own reset, so a design whose ring-state synchronizer was not cleared with the request synchronizer would take the request synchronizer's reset value as a low sample and copy an older transfer.
+     - minor
+     - Stated: both synchronizers are cleared by the core's reset, the ring's state to "in reset", so the first sample of the request is a valid one.
+     - Document; ``+test=core_reset``.
+   * - 48
+     - Bit 0 of ``ring_status`` during ``rst_n``, and after a transfer acknowledged without a copy, was not stated.
+     - minor
+     - Stated: bit 0 is also set while the ring sees the core's request, which is high from the core's reset until it copies a transfer.
+     - Document; the bench's polls of ``ring_status``.
+   * - 49
+     - "Uses the written value" is false for two writes back to back, and when a reset comes between the write and the frame.
+     - minor
+     - The frame uses that value or a later one, unless a reset comes between.
+     - Document.
+   * - 50
+     - Both resets and power-up had no bound in cycles.
+     - minor
+     - Within 12 ``ring_clk`` cycles after the later of the two domains leaves reset.
+     - Document; ``+test=both_resets``.
+   * - 51
+     - "Ring access during ``ring_rst_n``: ignored" contradicts the reset timing, which accepts inputs until the reset reaches the logic, and an answer cut off there was not described.
+     - minor
+     - The row gives both parts.
+     - Document.
+   * - 52
+     - "If it rises at least 100 ps before that edge" refers to the fourth edge and is always true, and a reset change close to an edge was not described.
+     - minor
+     - Edges are counted from the first one at least 100 ps after the change, and a closer change may count from that edge or the next.
+     - Document.
+   * - 53
+     - "Within three ``clk`` cycles after ``ring_rst_n`` falls" leaves out the wire to the core's synchronizer. Other wording: the core listens two ``ring_clk`` edges before the ring leaves reset, which is harmless since the reset holds the request low; the way the core's request reaches the ring was not described; "may start only after" read as an order rule; the ring reset bullet left out the value of a transfer cut short; the minimum length of ``ring_rst_n`` did not say that the clock runs; the snapshot handshake did not say whether the new rules apply to it.
+     - minor
+     - Each stated. The outcomes also stand in both the specification and the interface description, as before.
+     - Document.

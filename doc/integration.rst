@@ -101,10 +101,12 @@ port.
 ========================  =======================================================
 Rule                      Value
 ========================  =======================================================
-minimum length            8 cycles of the reset's own clock
+minimum length            8 cycles of the reset's own clock, while it runs
 reaches the logic         at the third rising edge after assertion
-leaves reset              at the fourth rising edge after release, when the
-                          release comes at least 100 ps before that edge
+leaves reset              at the fourth rising edge after release
+edges                     counted from the first one at least 100 ps after the
+                          change; a change closer to an edge may count from
+                          that edge or the next
 first accepted input      the cycle after the domain leaves reset
 outputs                   zero from the cycle after the reset reaches the logic
                           until the domain leaves reset
@@ -145,18 +147,22 @@ final netlists of part-route-2 and top-route-2.
 Power
 -----
 
-The block is fed from bumps on M9 over its whole outline. Each rail has a
-bump where every second M9 strap of that rail crosses every second M8 strap,
-and the two rails are staggered, which gives a pitch of 38.88 um in x and y.
-The drop analysis takes each 16 um pad as eight points along the M9 strap
-under it.
+The block is fed from bumps on M9 over its whole outline. M9 runs as
+pairs of VDD and VSS straps, one pair on each partition's centre line and
+the others between them at an eighth of the partition pitch (21.276 um),
+with one more pair 9 um in from the east edge. Bumps stand on every second
+pair, the outermost pairs among them, in rows 21.6 um apart with VDD and VSS
+in turn along each column, which gives each rail a pitch of 42.6 um in x and
+43.2 um in y. Where a column falls outside the outline, the next pair inside
+takes its bumps. The drop analysis takes each 16 um pad as eight points
+along the M9 strap under it.
 
-====  =====  ======
-Rail  Bumps  Points
-====  =====  ======
-VDD   94     752
-VSS   76     608
-====  =====  ======
+====  =====  ======  =======================================
+Rail  Bumps  Points  Farthest point of the core from a bump
+====  =====  ======  =======================================
+VDD   80     640     38.5 um
+VSS   73     584     42.8 um
+====  =====  ======  =======================================
 
 The bump points are generated from the top's power grid by ``make
 top-bumps`` into ``signoff/hpcd.bumps.toml``, which sign-off reads.
@@ -171,7 +177,9 @@ M5          straps 0.12 um every 5.4 um, and every 2.16 um over the      straps 
 M6          straps 0.288 um every 5.4 um, each a supply pin              straps 0.288 um every 5.4 um
 M7                                                                       straps 0.544 um every 10.8 um, joined to the partitions'
                                                                          M6 pins
-M8, M9                                                                   straps 2.0 um every 19.44 um, to the bumps
+M8                                                                       pairs of straps 1.7 um wide every 5.4 um, in line with
+                                                                         the partitions' M6 pin pairs
+M9                                                                       pairs of straps 2.0 um wide every 21.276 um, to the bumps
 ==========  ==========================================================  =========================================================
 
 At the workload of the bench, at TT in func, a partition draws 67.0 mW

@@ -48,15 +48,19 @@ Partition ports
 Port               Dir   Width  Function
 =================  ====  =====  ==================================================
 clk                in    1      core clock
-rst_n              in    1      synchronous reset, one cycle ahead of the logic
-ld_valid           in    1      beat present, one cycle ahead of ``ld_data``
+rst_n              in    1      synchronous reset, one cycle ahead of the logic,
+                                at least 8 cycles
+ld_valid           in    1      beat present, one cycle ahead of ``ld_data``. A
+                                beat with ``ld_valid`` low is taken as a zero
+                                row. ``ld_valid`` outside a load is ignored.
 ld_sof             in    1      first beat of a frame, one cycle ahead of beat 0
 ld_data            in    128    beat r in cycle r
 ul_valid           out   1      corrected row present, cycles 1,022 to 1,276
 ul_sof             out   1      row 0, cycle 1,022
 ul_data            out   128    row r in cycle 1,022 + r
 ul_status          out   64     status with row 0, bits 2 and 63:48 zero
-cfg_max_passes     in    4      pass limit, sampled in cycle 0
+cfg_max_passes     in    4      pass limit, sampled in cycle 0. Values above
+                                2 x DECODERS act as 2 x DECODERS.
 scan_en            in    1      scan shift enable and clock-gate test enable
 scan_in            in    4      scan chain inputs
 scan_out           out   4      scan chain outputs
@@ -66,7 +70,8 @@ Cycles are counted from the cycle in which beat 0 is on ``ld_data``, which is
 the cycle after ``ld_sof`` is high. The partition registers ``rst_n``,
 ``ld_valid`` and ``ld_sof`` at its boundary, so each takes effect one cycle
 after it is seen at the port. The distributor gives a partition at most one
-``ld_sof`` in 1,020 cycles. All ``ul_`` outputs are zero outside the unload.
+``ld_sof`` in 1,020 cycles. All ``ul_`` outputs are zero outside the unload,
+except ``ul_data`` in the first cycle after a reset takes effect.
 
 Timing at the ports
 -------------------
@@ -86,11 +91,13 @@ Reset at the ports
 ------------------
 
 A domain leaves reset at the fourth rising edge of its clock after its reset
-port rises, provided the reset rises at least 100 ps before that edge. From the
-following cycle its inputs are accepted. The reset reaches the logic at the
-third rising edge after it is asserted. From the cycle after that edge until
-the domain leaves reset its inputs are ignored and its outputs are zero. The minimum reset length is 8 cycles of
-the domain's own clock.
+port rises. From the following cycle its inputs are accepted. The reset
+reaches the logic at the third rising edge after it is asserted. From the
+cycle after that edge until the domain leaves reset its inputs are ignored and
+its outputs are zero. Edges are counted from the first one at least 100 ps
+after the reset changes, and a change closer to an edge may count from that
+edge or from the next. The minimum reset length is 8 cycles of the domain's
+own clock, while that clock runs.
 
 Register ring
 -------------
@@ -126,7 +133,8 @@ Address    Name           Type  Function
 =========  =============  ====  =====================================================
 0x00       id             RO    0x4843
 0x01       config         RW    bits 3:0 max_passes, reset 2 x DECODERS; values
-                                above 2 x DECODERS act as 2 x DECODERS
+                                above 2 x DECODERS act as 2 x DECODERS, and 0
+                                makes no pass (the frame leaves as loaded)
 0x02       snapshot       WO    a write copies every counter into the snapshot
 0x03       ring_status    RO    bit 0 config transfer pending, bit 1 snapshot busy
 0x04       revision       RO    bits 7:0 metal revision, 0x00 in release 1.2
@@ -143,8 +151,13 @@ Reads of other addresses, of ``snapshot`` and of unused bits return zero, and
 writes to read-only or unused addresses are ignored. ``config`` reads back the
 four bits written, and the limit is applied to the core's copy. In
 ``ring_status``, bit 0 is set from a config write until the ring sees the
-acknowledge, and bit 1 is set from a snapshot write until the snapshot
-registers are loaded. A snapshot write while bit 1 is set makes one more copy.
+acknowledge of a transfer that carries it, from a ring reset until the ring
+sees the acknowledge of the reset values, and while the ring sees the core's
+request for configuration. The core raises that request when ``rst_n``
+reaches its logic and drops it when it copies a transfer, so bit 0 is set
+through a core reset and until the transfer after it is copied. Bit 1 is set from a
+snapshot write until the snapshot registers are loaded. A snapshot write while
+bit 1 is set makes one more copy.
 ``revision`` names the metal revision of the layout. Each of its bits is
 driven by a tie cell of its own, and a metal-only change sets a bit by
 moving it to the tie high cell placed beside that tie cell (Changes in
@@ -245,15 +258,18 @@ snapshot load between them                         snapshot loads only after a `
                                                    clear, with no write between, come from one
                                                    snapshot.
 ``snapshot`` write while bit 1 of                  One more copy is made after the current one.
-``ring_status`` is set
+``ring_status`` is set                             Bit 1 stays set until that copy is loaded,
+                                                   and reads in between return the old snapshot
+                                                   or the first copy.
 Counter event in the cycle of a snapshot capture   The snapshot holds the value before the event,
                                                    and the event is in the next snapshot.
 Counter carry into the upper half during a         The capture waits until no carry is pending,
 snapshot request                                   so every 32-bit value in a snapshot is exact.
 Ring write of ``config`` during traffic            A frame whose ``in_sof`` comes 12 ``ring_clk``
-                                                   cycles or more after the data word uses the
-                                                   new value. Earlier frames use the old or the
-                                                   new value, and each frame uses one value
+                                                   cycles or more after the data word uses that
+                                                   value or a later one, unless a reset comes
+                                                   between them. Earlier frames use the old or
+                                                   the new value, and each frame uses one value
                                                    throughout.
 Second ``config`` write before the first has       The core ends with the last value written.
 reached the core                                   The first value may never reach it, and frames
@@ -268,19 +284,33 @@ Resets
 =================================================  =============================================
 Case                                               Outcome
 =================================================  =============================================
-Ring access during ``ring_rst_n``                  Ignored. A data word whose command word was
-                                                   lost is dropped.
+Ring access during ``ring_rst_n``                  Ignored from the cycle after the reset reaches
+                                                   the logic. An access before that is executed,
+                                                   and its answer may be cut off after the
+                                                   command word, which the next node forwards
+                                                   with no effect. A data word whose command
+                                                   word was lost is dropped.
 Ring access during ``rst_n`` alone                 Executed. The registers are in the ring domain.
                                                    The core uses the reset values until the
                                                    configuration has been transferred again.
 ``rst_n`` during a configuration transfer          The core returns to the reset values and
                                                    takes the ring's configuration again by a
-                                                   transfer. Frames use the reset values until
-                                                   it completes.
+                                                   transfer that starts after it has left
+                                                   reset. A request raised before is
+                                                   acknowledged without a copy. Frames use the
+                                                   reset values until the new transfer
+                                                   completes.
+``config`` write during ``rst_n``                  The transfer that follows the reset carries
+                                                   it. Frames use the reset values until that
+                                                   transfer completes, within 12 ``ring_clk``
+                                                   cycles after the core leaves reset.
 ``ring_rst_n`` during a configuration transfer     The core may still take the value of the
-                                                   interrupted transfer. The reset values follow
-                                                   in a new transfer once the ring has left
-                                                   reset.
+                                                   interrupted transfer at the first three
+                                                   ``clk`` edges after the fall of
+                                                   ``ring_rst_n`` reaches its synchronizer. It
+                                                   then ignores the ring, whose reset holds the
+                                                   request low, and the reset values follow in
+                                                   a new transfer once the ring has left reset.
 ``rst_n`` during a counter snapshot                The counters restart from zero. The snapshot
                                                    holds the values of a capture made before the
                                                    reset, or of one made at least 31 ``clk``
@@ -288,8 +318,14 @@ Ring access during ``rst_n`` alone                 Executed. The registers are i
 ``ring_rst_n`` during a counter snapshot           The snapshot is abandoned. The snapshot
                                                    registers read zero until the next
                                                    ``snapshot`` write.
-``rst_n`` and ``ring_rst_n`` together              Both domains restart. The reset values are
-                                                   transferred once both have left reset.
+``rst_n`` and ``ring_rst_n`` together, also at     Both domains restart. At power-up both resets
+power-up                                           are low from the start. They may be released
+                                                   in either order, and ``ring_clk`` may start
+                                                   after the core has left reset. Frames use the
+                                                   reset values until a transfer that the ring
+                                                   starts after both domains have left reset
+                                                   completes, within 12 ``ring_clk`` cycles
+                                                   after the later of the two leaves reset.
 Frame in flight at ``rst_n``                       Lost. The output stops from the cycle after
                                                    the reset reaches the logic, and no partial
                                                    frame is released later.

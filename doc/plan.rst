@@ -116,7 +116,8 @@ component mod 4 and G <= 4, the components of a slot lie in distinct banks.
 
 The decode ends when a pass would start with an empty snapshot, at the cut-off,
 or after the last drain slot time of pass number ``cfg_max_passes`` (no
-snapshot is then taken). A pass starts only
+snapshot is then taken). A limit of 0 makes no pass, and the frame leaves as
+loaded. A pass starts only
 after every result of the previous pass has retired, so each pass sees all the
 commits of the one before it.
 
@@ -469,16 +470,38 @@ ring_clk   10 ns                    port       ring node, registers
                                     ring_clk
 =========  =======================  =========  ===========================================
 
-The clocks are asynchronous. The configuration crosses to ``clk`` by a
-four-phase request and acknowledge handshake: the ring side copies the
-registers into a holding register, raises the request, and changes the holding
-register only while request and acknowledge are both low. The core side copies
-the holding register when the synchronized request is high and its
-acknowledge is low. Each partition samples ``cfg_*`` at its own ``ld_sof``, so
-a frame never sees a change in mid-decode. A frame whose ``in_sof`` is at the
-input 12 ``ring_clk`` cycles or more after the data word of a config write was
-at ``ring_in_data`` uses the written value; earlier frames may use the old or
-the new one. Counter snapshots cross back by the same kind of handshake.
+The clocks are asynchronous. The bounds in cycles given for the crossings
+hold at any phase for ``clk`` periods of 0.941 to 2 ns and ``ring_clk``
+periods of 9 to 12 ns. The configuration crosses to ``clk`` by a four-phase
+request and acknowledge handshake: the ring side copies the registers into a
+holding register, raises the request, and changes the holding register only
+while request and acknowledge are both low. The core side copies the holding
+register when the synchronized request rises while its acknowledge is low.
+The core asks for a transfer by a request of its own (``need``), which is
+high from the edge at which ``rst_n`` reaches the core logic until the core
+copies a transfer, and which the ring samples through two flip-flops.
+
+The core listens only while the ring is out of reset, which it learns from
+the second stage of the ring's reset synchronizer through a two-stage
+synchronizer of its own. That synchronizer and the one of the request are
+cleared by the core's reset together, the first to "ring in reset", so the
+core's first sample of the request after its reset is a valid one, and it
+never takes the ring's state from before the ring's reset reached its logic.
+A request that is already high at that first sample is acknowledged without
+a copy, because it may have been raised before a config write made while the
+core was in reset. The ring then starts a new transfer, since the core still
+asks.
+
+Each partition samples ``cfg_*`` at its own ``ld_sof``, so a frame never sees
+a change in mid-decode. A frame whose ``in_sof`` is at the input 12
+``ring_clk`` cycles or more after the data word of a config write was at
+``ring_in_data`` uses the value of that write or of a later one, unless a
+reset comes between them (see Resets). Earlier frames may use the old or the
+new value, and frames take the values in the order of the writes. Counter
+snapshots cross back by the same kind of handshake, without the core's
+request and the wait for the ring. A ring reset clears the snapshot
+registers, so a copy taken from the ring's state before its reset is never
+read.
 
 Clock tree
 ~~~~~~~~~~
@@ -533,27 +556,37 @@ synchronizer flip-flops, and their output passes through two more flip-flops
 without asynchronous clear before it drives any logic, so the reset reaches
 the synchronously reset flip-flops only at clock edges. Every other flip-flop
 resets synchronously and can be a scan flop. A domain leaves reset at the
-fourth rising edge of its clock after the reset rises (if it rises at least
-100 ps before that edge), and its input ports accept a transfer from the next
-cycle on. The reset reaches the logic at the third rising edge after it is
-asserted, so the outputs are zero from the cycle after that edge until the
-domain leaves reset, and its input ports accept nothing in that time.
+fourth rising edge of its clock after the reset rises, and its input ports
+accept a transfer from the next cycle on. The reset reaches the logic at the
+third rising edge after it is asserted, so the outputs are zero from the
+cycle after that edge until the domain leaves reset, and its input ports
+accept nothing in that time. Edges are counted from the first one at least
+100 ps after the reset changes. A change closer to an edge may count from
+that edge or from the next.
 
 * ``rst_n`` alone clears the core: frames in flight are lost, the output stops,
   the counters and frame numbers restart from zero, and the core's copy of the
   configuration returns to the reset values. The core asks for the
   configuration again, and frames use the reset values until the transfer
   completes, which is within 12 ``ring_clk`` cycles after the core leaves
-  reset. The ring keeps its registers and its snapshot.
+  reset. That transfer starts after the core has left reset, so it carries
+  every config write made before then. The ring keeps its registers and its
+  snapshot.
 * ``ring_rst_n`` alone clears the ring node, the registers and the snapshot.
   The reset values are then transferred to the core, and frames use the old
-  core copy until the transfer completes. Decoding goes on.
+  core copy (or the value of a transfer that the reset cut short) until the
+  transfer completes, which is within 12 ``ring_clk`` cycles after the ring
+  leaves reset. Decoding goes on.
+* Both resets restart both domains. At power-up both are low from the start.
+  They may be released in either order, and ``ring_clk`` may start after the
+  core has left reset. Frames use the reset values until a transfer that the
+  ring starts after both domains have left reset completes, which is within
+  12 ``ring_clk`` cycles after the later of the two leaves reset.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles and of ``ring_rst_n`` 8
 ``ring_clk`` cycles. That covers the two synchronizer stages and the two plain
-stages with margin. Neither reset needs to be seen by the other domain: the
-handshake is level based, and after its reset the core holds a request for
-configuration until a transfer completes.
+stages with margin, and for ``ring_rst_n`` they are cycles of a running
+``ring_clk``. The resets need no order between them.
 
 Modes
 ~~~~~

@@ -159,14 +159,15 @@ hand-off views of both levels are written by that run into
 ## RTL freeze
 
 The RTL is frozen at commit 6295c73. After it, an RTL change needs a reason
-from a report, a review or a failing test. Three have been made, two in
-commit 02909fb and one in commit 44f76a1:
+from a report, a review or a failing test. Four have been made, two in
+commit 02909fb, one in commit 44f76a1 and one in commit 25a0e96:
 
 | File | Change | Reason |
 | --- | --- | --- |
 | `rtl/hpcd.v` | `scan_in` reaches P0 through an AND with `scan_en`, and P0 to P3 are chained in series | `equiv` and `rtl` of top-signoff-1 found the 16 partition scan inputs rewired by the top's stitch; the gate keeps the functional input budget out of P0 (review case 22) |
 | `rtl/output_buffer.v` | the status store and the status port register hold only the 61 live bits | `rtl` of top-signoff-1 paired 171 registers with the wrong bits, because synthesis dropped the three constant lanes of the store and renumbered the rest |
 | `rtl/metal_revision.v`, `rtl/ring_registers.v` | register 0x04 `revision`, eight bits each driven by a tie cell of its own | the review of release 1.1 found no way for software to read which metal revision of the base layers it talks to |
+| `rtl/config_cdc.v`, `rtl/reset_sync.v`, `rtl/hpcd.v` | the core side of the configuration handshake listens only while the ring is out of reset, copies only a request that it has seen rise, and acknowledges a request that is already high without a copy; `ring_status` bit 0 also shows the core's request | in release 1.2 the first frames after power-up could take a pass limit of 0 to 3 from the ring's state before its reset reached its logic, and the first frames after a long `rst_n` took the value from before a config write made during it (review case 46) |
 
 The bounding box and the partition outline are fixed with the freeze. The
 equalizer tile was widened once after it, when the hub was narrowed to what
