@@ -6,7 +6,8 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import channel, decoder, directed, events, frame, hpcd_model
-from model.hpcd_model import CONFIG_WRITE, IN_SOF, IN_VALID, LATENCY, RING_RESET, RST_N, SLOT_CYCLES, Line
+from model.hpcd_model import (CONFIG_WRITE, IN_SOF, IN_VALID, LATENCY, RING_RESET, RING_RESET_LONG, RING_STOPPED, RST_N,
+                              SLOT_CYCLES, Line)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -16,9 +17,12 @@ GUARD = hpcd_model.CONFIG_GUARD
 WORKLOAD_RATE = 1.5e-3
 PARTITIONS = 4
 
+# components 16 to 20 share an error in every pair, so the frame ends on the pass limit with its payload intact
+LIMIT_COMPONENTS = (16, 17, 18, 19, 20)
+
 
 class Run:
-    def __init__(self, name, seed, purpose):
+    def __init__(self, name, seed, purpose, power_up=16):
         self.name = name
         self.rng = random.Random(seed)
         self.purpose = purpose
@@ -27,9 +31,10 @@ class Run:
         self.end = 0
         self.report = None
         self.checks = []
-        for cycle in range(16):
+        for cycle in range(power_up):
             self.at(cycle).control &= ~RST_N
         self.at(0).control |= RING_RESET
+        self.first_input = power_up + hpcd_model.RESET_RELEASE_EDGE
 
     def at(self, cycle):
         while len(self.lines) <= cycle:
@@ -86,6 +91,22 @@ class Run:
     def ring_reset(self, cycle):
         self.at(cycle).control |= RING_RESET
         self.notes.append(f"ring reset at cycle {cycle}")
+
+    def long_ring_reset(self):
+        self.at(0).control |= RING_RESET_LONG
+        self.notes.append(f"ring_rst_n low from cycle 0 for {hpcd_model.RING_RESET_LONG_CYCLES} ring_clk cycles")
+
+    def stop_ring_clock(self, first, last):
+        for cycle in range(first, last + 1):
+            self.at(cycle).control |= RING_STOPPED
+        self.notes.append(f"ring_clk stopped in cycles {first} to {last}")
+
+    def limit_frame(self, start, limit):
+        # passes equals the limit, so the status shows the pass limit that the frame used
+        self.check(start, lambda result: pass_limit(result, limit))
+        return self.frame(start, directed.clique(LIMIT_COMPONENTS), payload=0,
+                          note=f"components {LIMIT_COMPONENTS[0]} to {LIMIT_COMPONENTS[-1]} share an error in every "
+                               f"pair, pass limit {limit}")
 
     def core_reset(self, cycle, length=8):
         for offset in range(length):
@@ -462,10 +483,14 @@ def two_pass_errors(rng, rate=1.5e-3):
 
 
 def ring_reset():
-    run = Run("ring_reset", 107, "A config write of max_passes 1 during traffic, then ring_rst_n alone in mid-traffic, "
-                                 "after which frames use the reset value again. Every frame needs two passes.")
+    run = Run("ring_reset", 107, "Power-up with ring_clk stopped until the core has left reset, and a frame in the "
+                                 "first accepted cycle that shows the reset pass limit. Then a config write of "
+                                 "max_passes 1 during traffic, and ring_rst_n alone in mid-traffic, after which frames "
+                                 "use the reset value again. Every later frame needs two passes.", power_up=8)
     rng = run.rng
-    start = run.frame(FIRST_INPUT, two_pass_errors(rng))
+    run.stop_ring_clock(0, 39)
+    start = run.limit_frame(run.first_input, 4)
+    start = run.frame(start, two_pass_errors(rng))
     last = start = run.frame(start, two_pass_errors(rng))
     run.config(last - SLOT_CYCLES + GUARD, 1)
     start = last - SLOT_CYCLES + 2 * GUARD
@@ -479,11 +504,18 @@ def ring_reset():
 
 
 def both_resets():
-    run = Run("both_resets", 108, "rst_n and ring_rst_n together at their minimum length, at offsets of 0, 40, 80 "
-                                  "and 120 cycles after a config write of max_passes 1, each with a frame in flight "
-                                  "that is lost. Every later frame uses the reset value and needs two passes.")
+    run = Run("both_resets", 108, "Power-up with rst_n low for 8 cycles and ring_rst_n for 30 ring_clk cycles, and a "
+                                  "frame in the first accepted cycle that shows the reset pass limit. Then rst_n and "
+                                  "ring_rst_n together at their minimum length, at offsets of 0, 40, 80 and 120 cycles "
+                                  "after a config write of max_passes 1, each with a frame in flight that is lost. "
+                                  "Every later frame uses the reset value and needs two passes.", power_up=8)
     rng = run.rng
-    start = 200
+    run.long_ring_reset()
+    first = run.first_input
+    run.limit_frame(first, 4)
+
+    # the first reset falls after the first frame has left
+    start = first + LATENCY + frame.OUTPUT_WORDS + 10 - GUARD
     for offset in (0, 40, 80, 120):
         run.frame(start, two_pass_errors(rng), note="in flight at the resets, lost")
         write = start + GUARD
@@ -528,7 +560,7 @@ def passes(completer):
 
     # five components that fail every pass, with 15 clamped to the limit and then with 4 written. Components
     # 16 to 19 fill the low end of one group of the nonzero count, so its running sum reaches 4.
-    stuck = directed.clique((16, 17, 18, 19, 20))
+    stuck = directed.clique(LIMIT_COMPONENTS)
     for value in (None, 4):
         if value is not None:
             run.config(start - SLOT_CYCLES + GUARD, value)
@@ -685,6 +717,33 @@ def write(run, model):
     return total
 
 
+def write_limit_frame(decoders=2):
+    # the frame that the testbench sends on its own to read the pass limit, with its status at every limit
+    beats = channel.apply([0] * frame.ROWS, directed.clique(LIMIT_COMPONENTS))
+    lines = [f"Pass limit frame: components {LIMIT_COMPONENTS[0]} to {LIMIT_COMPONENTS[-1]} share an error in every "
+             "pair of an all-zero frame. Every proposal fails, so the frame never converges, its passes field equals "
+             "the pass limit, and no bit is flipped. The errors lie in check rows, so out_data is zero.", "",
+             "limit, status (frame field zero):"]
+    statuses = []
+    for limit in range(2 * decoders + 1):
+        result = decoder.Decode(beats, limit, decoders)
+        if limit:
+            pass_limit(result, limit)
+        if result.passes != limit or result.flips or result.cutoff or any(frame.pack(result.bits)):
+            raise RuntimeError(f"pass limit frame does not show limit {limit}")
+        statuses.append(result.status())
+        lines.append(f"  {limit} {result.status():016x}")
+    folder = os.path.join(CASES, "limit_frame")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "beats.hex"), "w") as handle:
+        handle.writelines(f"{beat:032x}\n" for beat in beats)
+    with open(os.path.join(folder, "status.hex"), "w") as handle:
+        handle.writelines(f"{status:016x}\n" for status in statuses)
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return statuses
+
+
 ANCHOR_TARGETS = (
     ("anchor set", "anchor_set"),
     ("veto by two anchors", "veto_anchors"),
@@ -729,6 +788,8 @@ def main():
             print(anchor_table(model))
         if run.report:
             print(run.report([item.decode for item in model.frames])[0].strip("\n"))
+    statuses = write_limit_frame()
+    print("limit_frame  " + " ".join(f"{status:x}" for status in statuses))
     print(f"total {total_size // 1024} KiB")
 
 

@@ -5,6 +5,8 @@ IN_SOF = 1 << 1
 RST_N = 1 << 2
 CONFIG_WRITE = 1 << 3
 RING_RESET = 1 << 4
+RING_RESET_LONG = 1 << 5
+RING_STOPPED = 1 << 6
 
 SLOT_CYCLES = 255
 LOAD_DELAY = 5
@@ -17,6 +19,11 @@ COUNTER_MASK = (1 << 32) - 1
 # and releases it at the edge ending last+4, so inputs count again from last+5
 RESET_ASSERT_EDGE = 2
 RESET_RELEASE_EDGE = 4
+
+# ring reset lengths in ring_clk cycles, and clk cycles per ring_clk cycle rounded up
+RING_RESET_CYCLES = 8
+RING_RESET_LONG_CYCLES = 30
+CLK_PER_RING = 11
 
 COUNTER_NAMES = ("frames", "dropped", "format_errors", "failures", "flips", "backtracks", "cutoffs")
 
@@ -57,6 +64,7 @@ class Model:
         self.frames = []
         self.dropped = []
         self.pulses = self.reset_pulses()
+        self.check_ring_writes()
         self.take_input()
         self.decode_frames()
         self.expect = self.outputs()
@@ -79,6 +87,21 @@ class Model:
             if last - first + 1 < 8:
                 raise ValueError(f"rst_n pulse at cycle {first} is shorter than 8 cycles")
         return pulses
+
+    # A write is lost while ring_clk is stopped or the ring is held in reset, and the model does not
+    # follow ring time, so writes are kept clear of both.
+    def check_ring_writes(self):
+        quiet_until = -1
+        for cycle, line in enumerate(self.lines):
+            if line.control & RING_STOPPED:
+                quiet_until = max(quiet_until, cycle + CLK_PER_RING * (RING_RESET_CYCLES + RESET_RELEASE_EDGE + 1))
+            if line.control & RING_RESET_LONG:
+                if not line.control & RING_RESET:
+                    raise ValueError(f"long ring reset at cycle {cycle} without a ring reset")
+                quiet_until = max(quiet_until,
+                                  cycle + CLK_PER_RING * (RING_RESET_LONG_CYCLES + RESET_RELEASE_EDGE + 1))
+            if line.control & CONFIG_WRITE and cycle <= quiet_until:
+                raise ValueError(f"config write at cycle {cycle} while ring_clk is stopped or in a long ring reset")
 
     def epoch_of(self, cycle):
         epoch = 0

@@ -15,6 +15,10 @@ module hpcd_tb;
     localparam int CONFIG_WAIT = 14;
     localparam int SETTLE_WAIT = 30;
     localparam int MAX_POLLS = 40;
+    localparam int MAX_PASSES = 4;
+    localparam int LONG_RING_RESET = 30;
+    localparam int LONG_CORE_RESET = 200;
+    localparam int TRANSFER_CYCLES = 12;
     localparam real RING_PHASE = 3.3;
 
     localparam logic [7:0] ID = 8'h00;
@@ -30,6 +34,8 @@ module hpcd_tb;
     localparam int SINGLE = 1;
     localparam int GRID = 2;
     localparam int GRID_AFTER_ONE = 3;
+    localparam int PASS_LIMIT = 4;
+    localparam int KINDS = 5;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
@@ -79,6 +85,7 @@ module hpcd_tb;
 
     // run selection
     string test_name = "";
+    string case_root = "";
     string case_folder = "";
     real period_ns = 0.941;
     real clk_high_ns;
@@ -95,6 +102,10 @@ module hpcd_tb;
     logic [16:0]  counter_lines [16];
     int line_count = 0;
     bit vector_mode = 1'b1;
+
+    // frame that ends on the pass limit, with its status at each limit
+    logic [127:0] limit_beats [BEATS];
+    logic [63:0]  limit_status [MAX_PASSES + 1];
 
     // pseudo-random source of the bench's own traffic
     logic [31:0] random_state = 32'h2545f491;
@@ -149,11 +160,16 @@ module hpcd_tb;
         end
     end
 
+    // a stopped ring_clk stays low and keeps its phase
+    bit ring_clock_stopped = 1'b0;
+
     initial begin : ring_clock
         wait (running);
         #(RING_PHASE);
         forever begin
-            #5.0 ring_clk = 1'b1;
+            #5.0;
+            if (!ring_clock_stopped)
+                ring_clk = 1'b1;
             #5.0 ring_clk = 1'b0;
         end
     end
@@ -171,8 +187,8 @@ module hpcd_tb;
     end
 
     // frames of the bench's own traffic
-    logic [127:0] frame_beats [4][BEATS];
-    logic [127:0] raw_words [4][WORDS];
+    logic [127:0] frame_beats [KINDS][BEATS];
+    logic [127:0] raw_words [KINDS][WORDS];
 
     function automatic void set_pair(input int kind, input int i, input int j);
         if (j - i <= 127)
@@ -184,10 +200,12 @@ module hpcd_tb;
     function automatic void build_frames();
         int index;
         int column;
-        for (int kind = 0; kind < 4; kind++) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
             for (int b = 0; b < BEATS; b++)
                 frame_beats[kind][b] = '0;
         end
+        for (int b = 0; b < BEATS; b++)
+            frame_beats[PASS_LIMIT][b] = limit_beats[b];
 
         // one error, fixed in one pass
         set_pair(SINGLE, 24, 35);
@@ -203,7 +221,7 @@ module hpcd_tb;
         end
 
         // information bits of the undecoded frames
-        for (int kind = 0; kind < 4; kind++) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
             for (int w = 0; w < WORDS; w++)
                 raw_words[kind][w] = '0;
             index = 0;
@@ -223,74 +241,116 @@ module hpcd_tb;
 
     // what the bench expects of its own frames
     typedef struct {
+        logic [63:0] status;
+        int          kind;
+        int          flips;
+    } frame_result_t;
+
+    typedef struct {
         longint      first;
         int          kind;
         logic [63:0] status;
+        int          limit;
+        bit          either;
+        int          other_kind;
+        logic [63:0] other_status;
+        int          other_limit;
     } frame_expect_t;
 
     frame_expect_t frames_due [$];
     bit core_checking = 1'b1;
     longint core_check_from = FIRST_CHECKED;
-    int core_config = 8;
+    int core_config = CONFIG_RESET;
     int frame_number = 0;
     longint unsigned counter_model [7];
 
-    function automatic void expect_frame(input longint sof_cycle, input int kind);
-        frame_expect_t entry;
+    function automatic frame_result_t frame_result(input int kind, input int config_value);
+        frame_result_t result;
         logic [63:0] status;
         int passes_limit;
-        int flips;
         int retired;
 
-        passes_limit = core_config > 8 ? 8 : core_config;
+        passes_limit = config_value > MAX_PASSES ? MAX_PASSES : config_value;
         status = '0;
-        entry.kind = ZERO;
-        flips = 0;
+        result.kind = ZERO;
+        result.flips = 0;
         retired = 0;
 
         case (kind)
             SINGLE: begin
                 if (passes_limit == 0) begin
                     status[16:8] = 9'd2;
-                    entry.kind = SINGLE;
+                    result.kind = SINGLE;
                 end else begin
                     status[0] = 1'b1;
                     status[7:4] = 4'd1;
-                    flips = 1;
+                    result.flips = 1;
                     retired = 2;
                 end
             end
             GRID: begin
                 if (passes_limit == 0) begin
                     status[16:8] = 9'd8;
-                    entry.kind = GRID;
+                    result.kind = GRID;
                 end else if (passes_limit == 1) begin
                     status[7:4] = 4'd1;
                     status[16:8] = 9'd6;
-                    flips = 6;
+                    result.flips = 6;
                     retired = 8;
-                    entry.kind = GRID_AFTER_ONE;
+                    result.kind = GRID_AFTER_ONE;
                 end else begin
                     status[0] = 1'b1;
                     status[7:4] = 4'd2;
-                    flips = 15;
+                    result.flips = 15;
                     retired = 14;
                 end
             end
+            PASS_LIMIT: begin
+                status = limit_status[passes_limit];
+                result.kind = PASS_LIMIT;
+            end
         endcase
-        status[26:17] = flips[9:0];
-        status[45:36] = retired[9:0];
+        if (kind != PASS_LIMIT) begin
+            status[26:17] = result.flips[9:0];
+            status[45:36] = retired[9:0];
+        end
         status[63:48] = frame_number[15:0];
+        result.status = status;
+        return result;
+    endfunction
+
+    // the frame may use either value, and the one whose status it shows
+    // decides its data; both must count alike
+    function automatic void expect_frame_either(input longint sof_cycle, input int kind,
+                                                input int config_value, input int other_value);
+        frame_expect_t entry;
+        frame_result_t result;
+        frame_result_t other;
+
+        result = frame_result(kind, config_value);
+        other = frame_result(kind, other_value);
+        if (result.flips != other.flips || result.status[0] != other.status[0])
+            complain($sformatf("bench: frame kind %0d counts differently at limits %0d and %0d", kind, config_value, other_value));
 
         entry.first = sof_cycle + LATENCY;
-        entry.status = status;
+        entry.kind = result.kind;
+        entry.status = result.status;
+        entry.limit = config_value > MAX_PASSES ? MAX_PASSES : config_value;
+        entry.either = result.status != other.status;
+        entry.other_kind = other.kind;
+        entry.other_status = other.status;
+        entry.other_limit = other_value > MAX_PASSES ? MAX_PASSES : other_value;
         frames_due.push_back(entry);
 
         frame_number++;
         counter_model[0]++;
-        if (!status[0])
+        if (!result.status[0])
             counter_model[3]++;
-        counter_model[4] += flips;
+        counter_model[4] += result.flips;
+    endfunction
+
+    function automatic void expect_frame(input longint sof_cycle, input int kind);
+        expect_frame_either(sof_cycle, kind, core_config, core_config);
     endfunction
 
     // core side, once a cycle, away from the rising edge
@@ -301,6 +361,7 @@ module hpcd_tb;
     int out_sof_count = 0;
     logic [3:0] config_requests [$];
     bit ring_reset_requested = 1'b0;
+    bit ring_reset_long = 1'b0;
 
     task automatic drive_vector_line(input longint n);
         logic [143:0] line;
@@ -313,6 +374,9 @@ module hpcd_tb;
             config_requests.push_back(line[131:128]);
         if (line[140])
             ring_reset_requested = 1'b1;
+        if (line[141])
+            ring_reset_long = 1'b1;
+        ring_clock_stopped = line[142];
     endtask
 
     task automatic check_vector_outputs(input longint n);
@@ -348,6 +412,15 @@ module hpcd_tb;
         want_data = '0;
         if (frames_due.size() > 0 && n >= frames_due[0].first) begin
             beat = int'(n - frames_due[0].first);
+            if (beat == 0 && frames_due[0].either && out_status === frames_due[0].other_status) begin
+                frames_due[0].kind = frames_due[0].other_kind;
+                frames_due[0].status = frames_due[0].other_status;
+                frames_due[0].either = 1'b0;
+            end
+            if (beat == 0 && frames_due[0].kind == PASS_LIMIT && out_status !== frames_due[0].status)
+                complain($sformatf("frame %0d out at cycle %0d used pass limit %0d, expected %0d%s", frames_due[0].status[63:48],
+                                   n, out_status[7:4], frames_due[0].limit,
+                                   frames_due[0].either ? $sformatf(" or %0d", frames_due[0].other_limit) : ""));
             want_valid = 1'b1;
             want_sof = beat == 0;
             want_eof = beat == WORDS - 1;
@@ -388,6 +461,7 @@ module hpcd_tb;
                 in_sof = 1'b0;
                 in_data = '0;
                 rst_n = 1'b1;
+                ring_clock_stopped = 1'b0;
             end
             if (core_checking && core_cycle >= core_check_from)
                 check_own_outputs(core_cycle);
@@ -528,22 +602,12 @@ module hpcd_tb;
 
         ring_check_output(ring_cycle);
 
-        // ring reset, held for the minimum length
+        // ring reset, held for the minimum length unless the vectors ask for more
         if (ring_reset_requested || ring_cycle == ring_reset_at) begin
             ring_reset_requested = 1'b0;
             ring_reset_at = -1;
-            ring_rst_n = 1'b0;
-            ring_assert_cycle = ring_cycle;
-            ring_release_at = ring_cycle + RESET_CYCLES;
-            ring_config = CONFIG_RESET;
-            ring_reset_count++;
-
-            // a config write of the vectors that meets a ring reset is lost
-            if (vector_mode) begin
-                config_requests.delete();
-                foreach (ring_queue[i])
-                    ring_queue[i] = '0;
-            end
+            ring_reset_start(ring_reset_long ? LONG_RING_RESET : RESET_CYCLES);
+            ring_reset_long = 1'b0;
         end else if (!ring_rst_n && ring_cycle == ring_release_at) begin
             ring_rst_n = 1'b1;
             ring_release_cycle = ring_cycle;
@@ -572,6 +636,21 @@ module hpcd_tb;
     end
 
     // ring helpers
+    function automatic void ring_reset_start(input int cycles);
+        ring_rst_n = 1'b0;
+        ring_assert_cycle = ring_cycle;
+        ring_release_at = ring_cycle + cycles;
+        ring_config = CONFIG_RESET;
+        ring_reset_count++;
+
+        // a config write of the vectors that meets a ring reset is lost
+        if (vector_mode) begin
+            config_requests.delete();
+            foreach (ring_queue[i])
+                ring_queue[i] = '0;
+        end
+    endfunction
+
     function automatic void ring_push(input logic valid, input logic sop, input logic [15:0] data);
         ring_queue.push_back({valid, sop, data});
         ring_pushed++;
@@ -665,7 +744,11 @@ module hpcd_tb;
     endtask
 
     task automatic send_frame(input int kind);
-        expect_frame(core_cycle, kind);
+        send_frame_either(kind, core_config, core_config);
+    endtask
+
+    task automatic send_frame_either(input int kind, input int config_value, input int other_value);
+        expect_frame_either(core_cycle, kind, config_value, other_value);
         for (int b = 0; b < BEATS; b++) begin
             if (b > 0)
                 @(negedge clk);
@@ -703,7 +786,7 @@ module hpcd_tb;
         frame_number = 0;
         for (int i = 0; i < 7; i++)
             counter_model[i] = 0;
-        core_config = 8;
+        core_config = CONFIG_RESET;
     endfunction
 
     // rst_n low for the minimum length, and with hostile set a frame start in
@@ -969,7 +1052,7 @@ module hpcd_tb;
             ring_wait(SETTLE_WAIT);
             wait_transfer_done();
             ring_read_expect(CONFIG, CONFIG_RESET);
-            core_config = 8;
+            core_config = CONFIG_RESET;
             @(negedge clk);
             send_frame(SINGLE);
             send_frame(GRID);
@@ -994,7 +1077,7 @@ module hpcd_tb;
             ring_wait(SETTLE_WAIT);
             wait_transfer_done();
             ring_read_expect(CONFIG, CONFIG_RESET);
-            core_config = 8;
+            core_config = CONFIG_RESET;
             @(negedge clk);
             send_frame(SINGLE);
             wait_first_beat();
@@ -1041,7 +1124,7 @@ module hpcd_tb;
         join
         ring_wait(SETTLE_WAIT);
         wait_transfer_done();
-        core_config = 8;
+        core_config = CONFIG_RESET;
         @(negedge clk);
         send_frame(GRID);
         wait_outputs_done();
@@ -1087,6 +1170,8 @@ module hpcd_tb;
             expected_lines[n] = '1;
         foreach (counter_lines[n])
             counter_lines[n] = 17'h10000;
+        foreach (limit_status[i])
+            limit_status[i] = '1;
 
         require_file({case_folder, "/stim.hex"});
         $readmemh({case_folder, "/stim.hex"}, stim);
@@ -1094,6 +1179,15 @@ module hpcd_tb;
         $readmemh({case_folder, "/expect.hex"}, expected_lines);
         require_file({case_folder, "/counters.hex"});
         $readmemh({case_folder, "/counters.hex"}, counter_lines);
+
+        require_file({case_root, "/limit_frame/beats.hex"});
+        $readmemh({case_root, "/limit_frame/beats.hex"}, limit_beats);
+        require_file({case_root, "/limit_frame/status.hex"});
+        $readmemh({case_root, "/limit_frame/status.hex"}, limit_status);
+        for (int limit = 0; limit <= MAX_PASSES; limit++) begin
+            if (limit_status[limit][7:4] != 4'(limit))
+                fail_now($sformatf("limit_frame/status.hex gives %0d passes at limit %0d", limit_status[limit][7:4], limit));
+        end
 
         // unwritten lines keep the all-ones fill, which no vector line can hold
         while (line_count < MAX_LINES && !stim[line_count][143])
@@ -1105,8 +1199,10 @@ module hpcd_tb;
                 fail_now($sformatf("expect.hex does not hold %0d lines like stim.hex", line_count));
         end
         for (int n = 0; n < line_count; n++) begin
-            if (stim[n][142:141] != 2'd0 || stim[n][135:132] != 4'd0)
+            if (stim[n][135:132] != 4'd0)
                 fail_now($sformatf("stim.hex line %0d sets reserved bits", n));
+            if (stim[n][141] && !stim[n][140])
+                fail_now($sformatf("stim.hex line %0d asks for a long ring reset without a ring reset", n));
         end
         for (int i = 0; i < 15; i++) begin
             if (counter_lines[i][16] != (i == 14))
@@ -1127,9 +1223,9 @@ module hpcd_tb;
         void'($value$plusargs("revision=%d", revision));
         if (revision < 0 || revision > 255)
             fail_now($sformatf("+revision=%0d is not an 8-bit value", revision));
-        if (!$value$plusargs("cases=%s", case_folder))
-            case_folder = "tests/cases";
-        case_folder = {case_folder, "/", test_name};
+        if (!$value$plusargs("cases=%s", case_root))
+            case_root = "tests/cases";
+        case_folder = {case_root, "/", test_name};
         if (period_ns <= 0.0)
             fail_now("bad +period_ns");
         picoseconds = int'(period_ns * 1000.0);
