@@ -503,6 +503,14 @@ module hpcd_tb;
     bit ring_want_capture = 1'b0;
     logic [15:0] ring_read_value = '0;
 
+    typedef struct {
+        longint      cycle;
+        logic [15:0] value;
+    } ring_capture_t;
+
+    bit ring_logging = 1'b0;
+    ring_capture_t ring_captures [$];
+
     function automatic logic [15:0] command(input bit done, input logic [2:0] hop, input bit write, input logic [7:0] address);
         return {done, hop, write, 3'b000, address};
     endfunction
@@ -592,8 +600,11 @@ module hpcd_tb;
             mismatch("ring", n, "ring_out_sop", ring_want_sop, ring_out_sop);
         if (ring_want_data_known && ring_out_data !== ring_want_data)
             mismatch("ring", n, "ring_out_data", ring_want_data, ring_out_data);
-        if (ring_want_capture)
+        if (ring_want_capture) begin
             ring_read_value = ring_out_data;
+            if (ring_logging)
+                ring_captures.push_back('{n, ring_out_data});
+        end
     endtask
 
     always @(negedge ring_clk) begin
@@ -789,13 +800,17 @@ module hpcd_tb;
         core_config = CONFIG_RESET;
     endfunction
 
-    // rst_n low for the minimum length, and with hostile set a frame start in
-    // every cycle up to the first accepting one, which the port must ignore
-    task automatic core_reset_pulse(input bit hostile);
+    task automatic core_reset_begin();
         rst_n = 1'b0;
         core_checking = 1'b1;
         core_check_from = core_cycle + GRACE + 1;
         clear_core_model();
+    endtask
+
+    // rst_n low for the minimum length, and with hostile set a frame start in
+    // every cycle up to the first accepting one, which the port must ignore
+    task automatic core_reset_pulse(input bit hostile);
+        core_reset_begin();
         for (int i = 0; i < RESET_CYCLES; i++) begin
             if (hostile) begin
                 in_valid = 1'b1;
@@ -1085,6 +1100,183 @@ module hpcd_tb;
         wait_outputs_done();
     endtask
 
+    // configuration crossing across resets
+    longint core_left_ring = -1;
+
+    // Called at a falling edge of clk just after one of ring_clk. The reset
+    // reaches the core logic at the third clk edge and the ring's synchronizer
+    // takes two ring_clk edges more, which gives the first ring cycle whose read
+    // of ring_status must show it.
+    task automatic core_reset_seen(output longint seen_from);
+        core_left_ring = -1;
+        core_reset_begin();
+        repeat (3) @(posedge clk);
+        seen_from = ring_cycle + 3;
+    endtask
+
+    task automatic push_status_reads(input int count);
+        for (int i = 0; i < count; i++) begin
+            ring_push(1'b1, 1'b1, command(1'b0, 3'd0, 1'b0, RING_STATUS));
+            ring_push(1'b1, 1'b0, 16'h0000);
+        end
+    endtask
+
+    // bit 0 must read set from seen_from until the transfer after the core reset
+    // has completed, so it may clear only once the core has left reset
+    task automatic config_pending_held(input longint seen_from);
+        ring_capture_t capture;
+        logic [15:0] value;
+        int polls;
+        bit cleared;
+
+        polls = 0;
+        cleared = 1'b0;
+        while (!cleared) begin
+            if (ring_captures.size() == 0) begin
+                polls++;
+                if (polls > MAX_POLLS)
+                    fail_now($sformatf("config transfer still pending at ring cycle %0d", ring_cycle));
+                ring_read(RING_STATUS, value);
+            end else begin
+                capture = ring_captures.pop_front();
+                if (capture.cycle >= seen_from && !capture.value[0]) begin
+                    cleared = 1'b1;
+                    if (core_left_ring < 0 || capture.cycle <= core_left_ring)
+                        complain($sformatf("ring_status bit 0 clear at ring cycle %0d, %0d cycles after the ring saw the core reset, before the core left reset",
+                                           capture.cycle, capture.cycle - seen_from));
+                end
+            end
+        end
+        ring_logging = 1'b0;
+        ring_captures.delete();
+    endtask
+
+    // The core is released from a long reset while the ring has a config write
+    // waiting. The first frame may use the reset value or the written one, and
+    // a frame 12 ring cycles after the core left reset must use the written one.
+    task automatic core_release_and_send(input int written);
+        repeat (LONG_CORE_RESET) @(negedge clk);
+        rst_n = 1'b1;
+        wait_core(RELEASE_EDGES);
+        core_left_ring = ring_cycle;
+        send_frame_either(PASS_LIMIT, CONFIG_RESET, written);
+        while (ring_cycle < core_left_ring + TRANSFER_CYCLES)
+            @(negedge clk);
+        core_config = written;
+        send_frame(PASS_LIMIT);
+    endtask
+
+    // config write of 2 during a long rst_n, its data word 2.8 ring cycles
+    // after rst_n falls, once the ring has raised its request for the core
+    task automatic config_write_in_core_reset();
+        longint seen_from;
+
+        ring_write(CONFIG, 16'd1);
+        wait_transfer_done();
+        ring_wait(SETTLE_WAIT);
+
+        ring_logging = 1'b1;
+        ring_captures.delete();
+        ring_sync();
+        wait_core(2);
+        fork
+            begin
+                core_reset_seen(seen_from);
+                ring_push(1'b0, 1'b0, 16'h0000);
+                ring_push(1'b1, 1'b1, command(1'b0, 3'd0, 1'b1, CONFIG));
+                ring_push(1'b1, 1'b0, 16'd2);
+                push_status_reads(12);
+                config_pending_held(seen_from);
+            end
+            core_release_and_send(2);
+        join
+        wait_outputs_done();
+        check_counters("after a config write in a core reset");
+    endtask
+
+    // the write of 1 has raised the request as rst_n falls, so the core cannot
+    // acknowledge it, and 2 is written during the reset
+    task automatic outstanding_transfer_in_core_reset();
+        longint seen_from;
+
+        ring_logging = 1'b1;
+        ring_captures.delete();
+        ring_sync();
+        ring_push(1'b1, 1'b1, command(1'b0, 3'd0, 1'b1, CONFIG));
+        ring_push(1'b1, 1'b0, 16'd1);
+        ring_wait(3);
+        @(negedge clk);
+        fork
+            begin
+                core_reset_seen(seen_from);
+                ring_push(1'b0, 1'b0, 16'h0000);
+                ring_push(1'b1, 1'b1, command(1'b0, 3'd0, 1'b1, CONFIG));
+                ring_push(1'b1, 1'b0, 16'd2);
+                push_status_reads(12);
+                config_pending_held(seen_from);
+            end
+            core_release_and_send(2);
+        join
+        wait_outputs_done();
+        check_counters("after a transfer outstanding at a core reset");
+    endtask
+
+    // The ring raises its request for the core in reset, and ring_clk stops
+    // with ring_rst_n asserted before the next edge, so the ring reset cannot
+    // reach the ring logic. The core then leaves reset facing that request.
+    task automatic stopped_ring_clock_reset();
+        longint seen_from;
+        logic [15:0] value;
+
+        ring_write(CONFIG, 16'd1);
+        wait_transfer_done();
+        ring_wait(SETTLE_WAIT);
+        core_config = 1;
+        @(negedge clk);
+        send_frame(PASS_LIMIT);
+        wait_outputs_done();
+
+        // reads in the first cycle that can see the reset and two cycles later
+        ring_logging = 1'b1;
+        ring_captures.delete();
+        ring_sync();
+        wait_core(2);
+        core_reset_seen(seen_from);
+        push_status_reads(2);
+        ring_drain();
+        if (ring_captures.size() != 2 || ring_captures[0].cycle != seen_from)
+            fail_now($sformatf("bench: ring_status reads at ring cycle %0d, not %0d", ring_captures[0].cycle, seen_from));
+        foreach (ring_captures[i]) begin
+            if (!ring_captures[i].value[0])
+                complain($sformatf("ring_status bit 0 clear at ring cycle %0d, %0d cycles after the ring saw the core reset",
+                                   ring_captures[i].cycle, ring_captures[i].cycle - seen_from));
+        end
+        ring_logging = 1'b0;
+        ring_captures.delete();
+
+        ring_clock_stopped = 1'b1;
+        ring_reset_start(RESET_CYCLES);
+        wait_core(RESET_CYCLES);
+        rst_n = 1'b1;
+        wait_core(RELEASE_EDGES);
+        core_config = CONFIG_RESET;
+        send_frame(PASS_LIMIT);
+
+        // the ring reset is held for its minimum length of running ring_clk
+        ring_clock_stopped = 1'b0;
+        ring_wait_ready();
+        ring_read(RING_STATUS, value);
+        if (value[1:0] != 2'b01)
+            complain($sformatf("ring_status reads %04h after the ring reset, expected bit 0 set and bit 1 clear", value));
+        check_counters_cleared();
+        wait_transfer_done();
+        ring_read_expect(CONFIG, CONFIG_RESET);
+        @(negedge clk);
+        send_frame(PASS_LIMIT);
+        wait_outputs_done();
+        check_counters("after both resets with ring_clk stopped");
+    endtask
+
     // runs
     task automatic ring_run();
         ring_register_checks();
@@ -1104,6 +1296,8 @@ module hpcd_tb;
         check_counters("after a core reset");
         core_reset_sweep(32);
         check_counters("after the core reset sweep");
+        config_write_in_core_reset();
+        outstanding_transfer_in_core_reset();
     endtask
 
     task automatic ring_reset_run();
@@ -1143,14 +1337,15 @@ module hpcd_tb;
         check_counters("after both resets");
         both_resets_sweep(12);
         check_counters("after the reset sweep");
+        stopped_ring_clock_reset();
     endtask
 
     function automatic int own_cycles(input string name);
         case (name)
             "ring": return 25000;
-            "core_reset": return 90000;
+            "core_reset": return 100000;
             "ring_reset": return 40000;
-            "both_resets": return 45000;
+            "both_resets": return 55000;
             default: return 3000;
         endcase
     endfunction
