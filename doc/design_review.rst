@@ -359,7 +359,7 @@ was run for them.
      - general
      - None can. Reset drops ``active`` at the same edge, and ``current`` is cleared one edge later, in a cycle in which everything that reads it is held in reset.
    * - hpcd 9
-     - ``config_cdc.v`` 87, ``holding[0]`` inverted in the clamp
+     - ``config_cdc.v`` 106, ``holding[0]`` inverted in the clamp
      - general
      - None can at the top's ports. Only a written 5 changes (the core copy becomes 5, not 4), and every partition clamps it to 2 x DECODERS again at ``ld_sof``.
    * - hpcd 91

@@ -58,7 +58,8 @@ check-slvt           pass    partition 13.6%, top 0.5% of the standard cells
 scan-shift           pass    4 partition chains of 1,814 or 1,815 flops, 4 top chains
                              of 8,001 to 8,005 flops, 512 bits each
 four-state           pass    control outputs known 397 core and 197 ring cycles after
-                             reset, on RTL and the final netlists
+                             reset, on RTL and the synthesized netlists (the makefile
+                             read ``1_synth.v`` of both levels, not the final netlists)
 check-ir-top         pass    0.774% VDD, 0.829% VSS against 2.25%
 check-ir             pass    1.410% VDD, 1.471% VSS against 3%
 flat-timing          pass    func SS setup +6.1 ps, hold +19.1 ps; func FF hold +2.3 ps;

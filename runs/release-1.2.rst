@@ -79,7 +79,8 @@ scan-shift           pass    partition 4 chains of 1,814 or 1,815 flops, top 4 c
                              of 8,001 to 8,005 flops, 512 bits each; 98 and 110 spare
                              flops left off the chains
 four-state           pass    control outputs known 397 core and 197 ring cycles after
-                             reset, on RTL and the final netlists
+                             reset, on RTL and the synthesized netlists (the makefile
+                             read ``1_synth.v`` of both levels, not the final netlists)
 check-ir-top         pass    0.779% VDD, 0.834% VSS against 2.25%
 check-ir             pass    1.423% VDD, 1.475% VSS against 3%
 flat-timing          pass    func SS setup +6.5 ps, hold +10.7 ps; func FF hold +8.3 ps;
