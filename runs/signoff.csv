@@ -2,19 +2,19 @@ name,figure,value
 hpcd,bench_cycles_per_frame,255
 hpcd,bench_sustained_from_ns,1251.5
 hpcd,bench_sustained_to_ns,6770.5
-hpcd,cell_area_um2,2707.89
+hpcd,cell_area_um2,2729.45
 hpcd,core_area_um2,174283
 hpcd,die_area_um2,176136
 hpcd,excepted_endpoints,964
 hpcd,exceptions,9
-hpcd,hold_slack_ns,0.008273
+hpcd,hold_slack_ns,0.008383
 hpcd,max_delays_ns,10.941
 hpcd,period_ns,0.941
 hpcd,power_mw,305.879
-hpcd,setup_slack_ns,0.042464
-hpcd,synth_cells,11312
+hpcd,setup_slack_ns,0.01508
+hpcd,synth_cells,11304
 hpcd,timed_endpoints,14082
-hpcd,wire_length_um,381877
+hpcd,wire_length_um,382315
 hpcd-trial-1,bench_cycles_per_frame,255
 hpcd-trial-1,bench_sustained_from_ns,1251.5
 hpcd-trial-1,bench_sustained_to_ns,6770.5

@@ -43,21 +43,23 @@ scheme = "synchroniser"
 from = ["u_config.acknowledge", "u_config.need", "u_config.request", "u_counters.acknowledge", "u_counters.request"]
 reason = "request, acknowledge and need of the configuration and counter snapshot handshakes, each into a two-stage sync_bit"
 
+# the second stage of each reset synchronizer is named after the net that it
+# drives once the netlist is flat
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset.sync_n"]
+from = ["ring_reset_n_direct"]
 reason = "the ring reset synchronizer's second stage, low from the assertion of ring_rst_n, into a two-stage sync_bit that tells the core side of the configuration handshake whether the ring is out of reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.meta_n", "u_ring_reset.sync_n"]
+to = ["u_ring_reset.meta_n", "ring_reset_n_direct"]
 reason = "asserted asynchronously into the ring reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta_n", "u_core_reset.sync_n"]
+to = ["u_core_reset.meta_n", "u_core_reset.reset_n_direct"]
 reason = "asserted asynchronously into the core reset synchronizer"
 
 [[crossing]]
