@@ -5,7 +5,7 @@ hpcd,bench_sustained_to_ns,6770.5
 hpcd,cell_area_um2,2729.45
 hpcd,core_area_um2,174283
 hpcd,die_area_um2,176136
-hpcd,excepted_endpoints,964
+hpcd,excepted_endpoints,968
 hpcd,exceptions,9
 hpcd,hold_slack_ns,0.008383
 hpcd,max_delays_ns,10.941
