@@ -396,7 +396,12 @@ was run for them.
      - None can. The engine ANDs the flip unit's slot end with its own ``running``, which equals ``active``.
 
 The scores of these runs are top 27 of 30 and 15 of 20 (control bar 70%),
-partition 29 of 30 and 18 of 20.
+partition 29 of 30 and 18 of 20. After the configuration crossing was mended
+(review case 46), top-signoff-9 drew the same top mutants with the same
+survivors, at ``config_cdc.v`` line 106 for hpcd 9. In part-signoff-9 the
+draw at hpcd_part 101 took ``running`` stuck at 1 in the same expression of
+``slot_end``, which the mutant check proved to change no output, so the
+partition scored 29 of 30 and 19 of 20.
 
 Review of the configuration crossing
 ------------------------------------
@@ -422,7 +427,7 @@ findings.
      - Power-up with every flip-flop at a random value, ``rst_n`` released after 8 ``clk`` cycles and ``ring_rst_n`` after 30 ``ring_clk`` cycles: until the ring reset reaches the ring logic, the ring's request keeps its power-up value, and the core, out of its own reset, copies the unreset holding register, so the first frames use a pass limit of 0 to 3. Second case: ``config`` written with 1, ``rst_n`` low for 200 cycles, a write of 2 during it. The core's request during its reset started a transfer of 1, which the core copied after the reset, so the first frames used 1.
      - serious
      - The core listens only while the ring is out of reset, as seen through a synchronizer of the ring reset synchronizer's second stage, and acknowledges without a copy a request that is already high at its first sample after its own reset. The ring then transfers the register as it is.
-     - ``+test=both_resets`` and ``+test=core_reset`` (the runs named in the runs record of this change); gatesim's random starts.
+     - ``+test=both_resets``, ``+test=ring_reset`` and ``+test=core_reset`` (``runs/top-route-9.rst``), also from gatesim's random starts.
    * - 47
      - The plan did not say when the core starts to listen after its own reset, so a design whose ring-state synchronizer was not cleared with the request synchronizer would take the request synchronizer's reset value as a low sample and copy an older transfer.
      - minor

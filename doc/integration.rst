@@ -3,15 +3,17 @@ Enderby-HPCD integration
 
 ``hpcd`` is delivered as a routed hard block with four ``hpcd_part``
 instances inside. The chip carries eight copies, one for each 100G lane, and
-each copy sits beside the equalizer tile of its own lane. The design is
-signed off in release 1.2 (``runs/release-1.2.rst``), SIGNOFF PASS at both
-levels. Every figure below names the run that produced it (see the runs
-table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
+each copy sits beside the equalizer tile of its own lane. The delivered
+design is the partition of release 1.2 and a top rebuilt with the mended
+configuration crossing, SIGNOFF PASS at both levels in part-signoff-9 and
+top-signoff-9 (``runs/top-route-9.rst``). Every figure below names the run
+that produced it (see the runs table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
 part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``).
 Release 1.1 rebuilt the partition byte for byte as release 1.0 and the top
 as top-route-5 with the ECO of top-eco-5. Release 1.2 rebuilt the partition
 as part-route-4 and the top as top-route-8, so figures of those runs hold
-for release 1.2. Figures of earlier runs describe the layouts without spare
+for release 1.2. Part-signoff-9 rebuilt the partition as part-route-4 again.
+Figures of runs before part-route-3 describe the layouts without spare
 cells.
 
 Placement on the chip
@@ -70,8 +72,8 @@ Ports                         Clock                 func                        
 Minimum delays are 0 on every port. Every input is registered at the port
 and every output leaves a flip-flop, with the framer's drivers fixed in the
 output strip next to their pins. Port registers of ``clk`` lie within
-21.2 ps of the mean clock arrival against the 47 ps that sign-off allows
-(top-signoff-4).
+33.6 ps of the mean clock arrival at SS against the 47 ps that sign-off
+allows (top-signoff-9).
 
 The partition's own budgets, which the top meets inside its channels, are
 40% of the cycle at an input (376.4 ps) and 50% at an output (470.5 ps) in
@@ -83,15 +85,15 @@ Clocks and resets
 ===============  ==============================  ==========================================  ==============
 Clock            Period                          Mean register clock latency at SS           Run
 ===============  ==============================  ==========================================  ==============
-``clk``          941 ps (func), 10 ns (shift)    511 ps at the top's own registers           top-signoff-4
-                                                 322 ps from the partition's clock pin       part-signoff-5
-``ring_clk``     10 ns                           about 200 ps                                top-signoff-2
+``clk``          941 ps (func), 10 ns (shift)    503 ps at the top's own registers           top-signoff-9
+                                                 319 ps from the partition's clock pin       part-signoff-9
+``ring_clk``     10 ns                           199 ps                                      top-signoff-9
 ===============  ==============================  ==========================================  ==============
 
 The clocks are asynchronous to each other. Uncertainty is 28 ps for setup
 and 8 ps for hold. In shift, both clocks come from one tester clock at
-100 MHz and are in phase. The slowest clock pin edge is 40.5 ps at TT at the
-top and 26.2 ps in the partition (top-signoff-1, part-signoff-2).
+100 MHz and are in phase. The slowest clock pin edge is 27.2 ps at TT at the
+top and 28.6 ps in the partition (top-signoff-9, part-signoff-9).
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released through the block's
@@ -121,8 +123,8 @@ Scan
 
 Each level has four chains from ``scan_in[i]`` to ``scan_out[i]``. At the
 top, chain i enters through an AND with ``scan_en``, runs through chain i of
-P0, P1, P2 and P3 in turn, as the RTL connects them, and then through 745 of
-the top's own flops, the ``clk`` flops first. It ends on the top flop nearest
+P0, P1, P2 and P3 in turn, as the RTL connects them, and then through 745 or
+746 of the top's own flops, the ``clk`` flops first. It ends on the top flop nearest
 its ``scan_out`` pin. Every flop of a chain is a scan flop whose output
 inverts, so a chain with an odd number of flops delivers its data inverted.
 
@@ -132,7 +134,7 @@ Chain       Partition flops             Top flops (through P0 to P3)     Data at
 0           1,814                       8,001                            inverted at the top
 1           1,814                       8,001                            inverted at the top
 2           1,814                       8,001                            inverted at the top
-3           1,815                       8,005                            inverted at both
+3           1,815                       8,006                            inverted at the partition only
 ==========  ==========================  ===============================  ==================
 
 Chain 0 passes from the top's ``clk`` flops to its ``ring_clk`` flops through
@@ -142,7 +144,7 @@ from one source. The tester shifts with ``scan_en`` at 1 and both clocks at
 gate through its test pin. With ``scan_en`` at 0 the flops capture their
 functional inputs, P0's scan inputs and ``scan_out`` read 0. The scan shift
 simulation (``make scan-shift``) passed 512 bits through every chain of the
-final netlists of part-route-2 and top-route-2.
+final netlists of part-route-4 and top-route-9.
 
 Power
 -----
@@ -182,10 +184,10 @@ M8                                                                       pairs o
 M9                                                                       pairs of straps 2.0 um wide every 21.276 um, to the bumps
 ==========  ==========================================================  =========================================================
 
-At the workload of the bench, at TT in func, a partition draws 67.0 mW
-(part-signoff-5). The top draws 305.9 mW with its four partitions, each
-counted at the power of its own run (top-signoff-4), so eight copies draw
-about 2.45 W. These are estimates, because the macros' power is the stated
+At the workload of the bench, at TT in func, a partition draws 67.3 mW
+(part-signoff-9). The top draws 308.1 mW with its four partitions, each
+counted at the power of its own run (top-signoff-9), so eight copies draw
+about 2.46 W. These are estimates, because the macros' power is the stated
 figure of the rebank and SRAM power note, and the activity comes from a
 simulation without cell delays, so glitch power is left out.
 
@@ -195,19 +197,22 @@ The static drop limit of 3% of the supply on each rail is shared out as
 =====  ====================  =====================  ====================  =====
 Rail   Partition             Top                    Summed                Limit
 =====  ====================  =====================  ====================  =====
-VDD    0.636% (4.45 mV)      2.236% (15.65 mV)      2.872% (20.10 mV)     3%
-VSS    0.642% (4.49 mV)      1.164% (8.14 mV)       1.806% (12.63 mV)     3%
+VDD    0.644% (4.51 mV)      0.770% (5.39 mV)       1.414% (9.90 mV)      3%
+VSS    0.641% (4.49 mV)      1.848% (12.94 mV)      2.489% (17.43 mV)     3%
 =====  ====================  =====================  ====================  =====
 
-The partition's figure is from part-signoff-5, worst at the clock buffer of
-syndrome bank 1. The top's is from ``make check-ir-top`` on top-route-4,
-which spreads the power of each partition and of each output buffer macro
-over its own supply pins (M6 for a partition, M4 for a macro). Its worst is
-on the pins of output buffer bank 0, and the partitions' pins read 0.87% and
-1.05%. ``signoff run`` feeds each partition's power through one node at the
-middle of each pin strap and reads 3.45% and 3.43% there (top-signoff-4).
-The top meets its share with 0.014% to spare on VDD, and the summed drop
-meets the limit on both rails. All drop figures are estimates.
+The partition's figure is from part-signoff-9. The top's is from ``make
+check-ir-top`` on top-route-9, which spreads the power of each partition and
+of each output buffer macro over its own supply pins (M6 for a partition, M4
+for a macro). The partitions' pins read at most 0.503% (VDD) and 0.834%
+(VSS), and the macros' 0.553% and 0.578%. The worst VSS point lies on the
+rail of one row just east of the notch edge (y = 231.12 um, x = 275.0 to
+298.3 um), between the ends of the core's M5 straps and the ring of the
+output buffer macro above them, where the rail reaches M5 only at x =
+298.32 um. ``signoff run`` feeds each partition's power through one node at
+the middle of each pin strap and reads 0.961% and 1.842% (top-signoff-9).
+The top meets its share of 2.25% and the summed drop meets the limit on
+both rails. All drop figures are estimates.
 
 Hand-off views
 --------------
@@ -419,13 +424,13 @@ Not checked
   empty cells, so DRC and LVS do not see inside them.
 * LVS traced the metal to the cells' pins, since the kit has no LVS deck.
   DRC ran the kit's deck on 52 of the partition's 256 windows and
-  on 361 of the top's 1,802 windows (part-signoff-5, top-signoff-4).
+  on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-9).
 * The drop analysis is static, with ideal supplies at the bump points.
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* Hold at FF at the top is +8.3 ps through the views in release 1.2
-  (+2.3 ps in release 1.1), and +5.6 ps in flat timing in shift mode, on a
-  ring input (``runs/release-1.2.rst``).
-* The top's insertion delay is about 511 ps at SS (top-signoff-4), since
+* Hold at FF at the top is +8.4 ps through the views (top-signoff-9), and
+  +3.2 ps in flat timing in shift mode, on a ring input
+  (``runs/top-route-9.rst``).
+* The top's insertion delay is about 503 ps at SS (top-signoff-9), since
   its tree waits at its root for the partitions' registers.

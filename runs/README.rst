@@ -85,6 +85,13 @@ top-route-8              hpcd       global route       +6.1    0            +12.
 top-route-8              hpcd       hold swaps         +42.5   0            +8.3   0         0 router  104,528 um2, 60%
 release-1.2              hpcd_part  signoff run        +6.4    0            +8.9   0         0 rules   8,740 um2 of cells
 release-1.2              hpcd       signoff run        +42.5   0            +8.3   0         0 rules   2,708 um2 of cells
+part-signoff-9           hpcd_part  signoff run        +6.4    0            +8.9   0         0 rules   8,740 um2 of cells
+top-route-9              hpcd       placement          +57.2   0            -20.5  not run   not run   103,990 um2, 60%
+top-route-9              hpcd       clock tree         -960.2  -0.999       +10.2  not run   not run   104,281 um2, 60%
+top-route-9              hpcd       global route       +4.8    0            +11.4  0         not run   104,529 um2, 60%
+top-route-9              hpcd       ECO stage          +15.1   0            +2.4   0         0 router  104,549 um2, 60%
+top-route-9              hpcd       hold swaps         +15.1   0            -1.9   0         0 router  104,549 um2, 60%
+top-signoff-9            hpcd       signoff run        +15.1   0            +8.4   0         0 rules   2,729 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -186,3 +193,12 @@ spare groups added after the repair on the global route.
 clone of commit 5940611 with an empty build folder: SIGNOFF PASS at both
 levels and every own check passed. It
 rebuilt the partition as part-route-4 and the top as top-route-8.
+``top-route-9.rst`` records the configuration crossing mended (review case
+46), the bench runs that fail on release 1.2's RTL and pass on the mended
+one, the top rebuilt from synthesis with it, and the whole sign-off of both
+levels in a build folder that was empty at the start (part-signoff-9, SIGNOFF
+PASS, the partition unchanged from part-route-4; top-signoff-9). The top's
+hold figure after its hold swaps is the flow's, whose session with both
+corners loaded counts the input budgets from another register than the
+sign-off command's fast-corner session. ``hpcd_route.png`` is now the
+routed top of top-route-9.

@@ -12,7 +12,7 @@ held in two `fakeram_256x64` macros, because the memory release withdrew the
 
 ![Routed top](runs/hpcd_route.png)
 
-The picture is the routed top of release 1.2, with the spare groups, on the
+The picture is the routed top of top-route-9, with the spare groups, on the
 grid built for the partitions' current: the equalizer tile's notch in the north-west, P0, P1
 and P2 along the south arm, P3 in the east arm beside the hub with its two
 output buffer stacks, and the output strip on the west edge. The top's clock
@@ -20,23 +20,35 @@ tree is drawn in strong blue, the partitions' clock wires in light blue, and
 signal wire density in yellow to red. `runs/hpcd_part_route.png` shows the
 routed partition of release 1.0.
 
-**Release 1.2 is signed off.** Release 1.2 is commit 5940611. One `make
-signoff` from a clean clone of it, with an empty build folder, gives
-SIGNOFF PASS for the partition and for the top, and every one of the
-project's own checks passes (`runs/release-1.2.rst`). Release 1.2 makes the
-block ready for changes in metal alone. Both levels carry spare cell groups
-(49 in the partition, 55 at the top, every logic cell within 20.5 um of a
-spare of each type), ring register 0x04 reads a metal revision whose eight
+**The design on main is signed off at both levels, and is not yet a
+release.** Release 1.2 (commit 5940611) is signed off, but its
+configuration crossing could give the first frames after power-up a pass
+limit of 0 to 3 taken from the ring's state before its reset, and the first
+frames after a long `rst_n` the value from before a config write made
+during it (review case 46 in `doc/design_review.rst`). Main mends the
+crossing at the top (RTL freeze, below) and the top was rebuilt from
+synthesis. In a build folder that was empty at the start, the steps of
+`make signoff` gave SIGNOFF PASS for the partition, which is unchanged, and
+for the top, and every one of the project's own checks passed, with the
+four-state simulation now on the final netlists (`runs/top-route-9.rst`).
+The steps ran in `make signoff`'s order, but by hand, since the top's
+recorded figures had to be renewed for the new layout before its whole
+sign-off run. A clean `make signoff` of a clone of main was not run.
+
+Release 1.2 makes the block ready for changes in metal alone. Both levels
+carry spare cell groups (49 in the partition, 56 at the top, every logic
+cell within 20 um of a spare of each type), ring register 0x04 reads a metal revision whose eight
 bits are each driven by a tie cell, and a scripted metal-only ECO stage maps
 a change list onto the spares and routes only the changed nets
 (`doc/eco.rst`). The stage was tried on a copy of the routed top with a
 change that sets revision 0x01 and puts three spares into two data nets. The
 sign-off command's `frozen` check found no change to the base layers, pins
 or outline, `equiv` proved the copy equal to the RTL with that revision, and
-the gate-level bench read it back (`runs/top-route-8.rst`). Nothing of the
-trial is released. Hold at FF at the top is +8.3 ps through the views,
-against +2.3 ps in release 1.1, and the timing views of both levels are
-within 8 ps of flat timing at their ports. The top's power grid was designed
+the gate-level bench read it back (`runs/top-route-8.rst`). The trial ran on
+release 1.2's top, at commit 5940611, and was not run again on the rebuilt
+top. Nothing of the trial is released. Hold at FF at the top is +8.4 ps
+through the views, and the timing views of both levels are within 9 ps of
+flat timing at their ports. The top's power grid was designed
 for the current that the partitions and SRAMs draw where the sign-off
 analysis feeds them (`runs/top-grid-1.rst`). Release 1.0 (commit 8abbdcf)
 was SIGNOFF OPEN at the top on the drop.
@@ -45,40 +57,40 @@ was SIGNOFF OPEN at the top on the drop.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.4 ps, func; +4,690.4 ps in shift | release-1.2 |
-| Core clock at SS, top | 941 ps, setup met | +42.5 ps on the partitions' timing views, func; +4,960.6 ps in shift | release-1.2 |
-| Hold at FF | met | partition +8.9 ps; top +8.3 ps, func and shift (+2.3 ps in release 1.1) | release-1.2 |
-| Flat timing of both levels | met | func SS setup +6.5 ps, hold +10.7 ps; func FF hold +8.3 ps; shift SS hold +10.7 ps, FF hold +5.6 ps; the partitions' parasitics joined into the top's | flat-timing in release-1.2 |
-| Port clock skew | within 47 ps of the mean | partition 29.2 ps; top 27.0 ps | release-1.2 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels; slew 299.8 ps (partition) and 286.5 ps (top) at worst against 320 ps | release-1.2 |
-| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | release-1.2 |
-| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | release-1.2 (bench, gatesim) |
+| Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.4 ps, func; +4,690.4 ps in shift | part-signoff-9 |
+| Core clock at SS, top | 941 ps, setup met | +15.1 ps on the partitions' timing views, func; +4,890.8 ps in shift | top-signoff-9 |
+| Hold at FF | met | partition +8.9 ps; top +8.4 ps, func and shift | part-signoff-9, top-signoff-9 |
+| Flat timing of both levels | met | func SS setup +6.5 ps, hold +21.2 ps; func FF hold +8.1 ps; shift SS hold +20.9 ps, FF hold +3.2 ps; the partitions' parasitics joined into the top's | flat-timing in top-route-9 |
+| Port clock skew | within 47 ps of the mean | partition 29.2 ps; top 33.6 ps | part-signoff-9, top-signoff-9 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels; slew 299.8 ps (partition) and 254.8 ps (top) at worst against 320 ps | part-signoff-9, top-signoff-9 |
+| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | top-signoff-9 |
+| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | part-signoff-9, top-signoff-9 (bench, gatesim) |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.644% and 0.641%; top 0.961% and 0.824% in `signoff run`, 0.779% and 0.834% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.423% and 1.475% (VDD, VSS), estimates | release-1.2 |
-| Partition utilization | 52% | 52.39% with the spares, 51.99% without (cells and macros over the core) | floorplan check in release-1.2 |
-| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in release-1.2 |
-| Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 58% of its derated tracks (333 nets on 572) | floorplan check in release-1.2 |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | release-1.2 |
-| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in release-1.2 |
-| SLVT share | at most 32% | partition 13.4%, top 0.9% of the standard cells, routed | check-slvt in release-1.2 |
-| Spare cells | about 1% of each level, every cell within about 20 um | partition 49 groups, 735 cells, 1.14% of 64,610 logic cells, within 16.4 um; top 55 groups, 825 cells and 8 revision tie cells, 4.86% of 17,141, within 20.5 um | check-spares in release-1.2 |
-| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,312 at the top at synthesis (DECODERS = 2) | release-1.2 |
-| Coverage on RTL | 90% of lines and branches | partition 99.6% and 97.8%, top 99.7% and 97.7% | release-1.2 |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 15 of 20, partition 29 of 30 and 18 of 20 | release-1.2 |
-| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,005 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in release-1.2 |
-| Power at the workload | none given | partition 67.3 mW, top with four partitions 308.0 mW (estimates) | release-1.2 |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.644% and 0.641%; top 0.961% and 1.842% in `signoff run`, 0.770% and 1.848% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.414% and 2.489% (VDD, VSS), estimates | part-signoff-9, top-signoff-9, top-route-9 |
+| Partition utilization | 52% | 52.39% with the spares, 51.99% without (cells and macros over the core) | floorplan check in top-route-9 |
+| Equalizer tile | about a quarter of the box | 24.0% | floorplan check in top-route-9 |
+| Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 57% of its derated tracks (326 nets on 572) | floorplan check in top-route-9 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | as set, checked by the floorplan check and `signoff run` routing | top-route-9 |
+| Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in top-route-9 |
+| SLVT share | at most 32% | partition 13.4%, top 0.9% of the standard cells, routed | check-slvt in top-route-9 |
+| Spare cells | about 1% of each level, every cell within about 20 um | partition 49 groups, 735 cells, 1.14% of 64,610 logic cells, within 16.4 um; top 56 groups, 840 cells and 8 revision tie cells, 4.90% of 17,304, within 19.9 um | check-spares in top-route-9 |
+| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,304 at the top at synthesis (DECODERS = 2) | part-signoff-9, top-signoff-9 |
+| Coverage on RTL | 90% of lines and branches | partition 99.6% and 97.8%, top 99.7% and 97.7% | part-signoff-9, top-signoff-9 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | part-signoff-9, top-signoff-9 |
+| Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,006 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in top-route-9 |
+| Power at the workload | none given | partition 67.3 mW, top with four partitions 308.1 mW (estimates) | part-signoff-9, top-signoff-9 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
 timing row; `doc/integration.rst` compares the two. The kit's DRC deck
 passed on both levels, 258 rules on 52 of the partition's 256 windows and
-on 361 of the top's 1,802 windows (release-1.2). The macros have no
+on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-9). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
 `signoff/pending` is empty. The timing views of both levels are within
-7.8 ps of flat timing at their ports (`make check-views` in release 1.2,
+8.2 ps of flat timing at their ports (`make check-views` in top-route-9,
 against 82.4 ps with release 1.1's views), so the top's ECO stage aims
 10 ps beyond them into the partitions, against 50 ps in release 1.1
 (`doc/eco.rst`).
@@ -95,7 +107,9 @@ from 21:41 UTC on 2026-12-27 to 03:21 UTC on 2026-12-28, 5 h 40 min (`runs/relea
     SIGNOFF PASS hpcd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hpcd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-It contains:
+Release 1.2 carries the configuration crossing's faults of review case 46,
+which main mends. Its four-state simulation ran on the synthesized
+netlists, not on the final ones. It contains:
 
 - spare cell groups at both levels (inverters, buffer, NAND2, NOR2, AOI21,
   OAI21, XOR2, AO22 and two scan flops, at RVT, with every input tied), on
@@ -188,8 +202,8 @@ it holds (review cases 18 to 26), since a tile of 16.4% did not meet the
 The partition holds DECODERS component decoders. At first synthesis with
 four decoders a partition held 89,188 cells and the top 11,326, about 368,000
 in all against the plan's 116,000. DECODERS is therefore set to 2, the value
-that comes nearest: a partition now holds 64,377 cells, the top 11,260 and the
-total about 269,000 (runs part-signoff-2 and top-signoff-1). The planned size is the one that needs correcting. The locked limits
+that comes nearest: a partition now holds 64,377 cells, the top 11,304 and the
+total about 269,000 at synthesis (part-signoff-9 and top-signoff-9). The planned size is the one that needs correcting. The locked limits
 plan 52,000 cells for a partition and 24,000 for the top, and synthesis may
 hold 1.5 times that, which both levels meet.
 
@@ -200,7 +214,7 @@ hold 1.5 times that, which both levels meet.
 | `make test` | what CI runs: the bench, coverage and mutants on both levels, the partition through placement, the floorplan check and the early sign-off |
 | `make part-place`, `make part-cts`, `make part-grt`, `make part-route`, `make part-eco`, `make part-hold`, `make part-final`, `make part-views` | the partition's flow stages to GDS and its hand-off views; each reruns only when the content of its inputs or its command line changes |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top's stages to GDS, against the routed partition's views |
-| `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
+| `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation on RTL and on the final netlists of both levels |
 | `make check-slvt`, `make check-ir-top`, `make check-ir`, `make flat-timing` | the project's own checks of the SLVT share, the top's drop with each partition's and macro's power spread over its pins, the summed IR drop, and flat timing with the partitions' parasitics joined into the top's |
 | `make check-spares`, `make check-views` | the spare groups of both levels on their final databases, and each level's timing views against flat timing at its ports |
 | `make views` | the hand-off views of both levels (see `doc/integration.rst`) |
