@@ -397,7 +397,7 @@ was run for them.
 
 The scores of these runs are top 27 of 30 and 15 of 20 (control bar 70%),
 partition 29 of 30 and 18 of 20. After the configuration crossing was mended
-(review case 46), top-signoff-9 drew the same top mutants with the same
+(review case 46), top-signoff-9 and -10 drew the same top mutants with the same
 survivors, at ``config_cdc.v`` line 106 for hpcd 9. In part-signoff-9 the
 draw at hpcd_part 101 took ``running`` stuck at 1 in the same expression of
 ``slot_end``, which the mutant check proved to change no output, so the

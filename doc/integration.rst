@@ -6,7 +6,7 @@ instances inside. The chip carries eight copies, one for each 100G lane, and
 each copy sits beside the equalizer tile of its own lane. The delivered
 design is the partition of release 1.2 and a top rebuilt with the mended
 configuration crossing, SIGNOFF PASS at both levels in part-signoff-9 and
-top-signoff-9 (``runs/top-route-9.rst``). Every figure below names the run
+top-signoff-10 (``runs/top-route-9.rst``). Every figure below names the run
 that produced it (see the runs table). Release 1.0 rebuilt both levels from a clean clone byte for byte as
 part-eco-3 and top-route-4 had left them (``runs/release-1.0.rst``).
 Release 1.1 rebuilt the partition byte for byte as release 1.0 and the top
@@ -73,7 +73,7 @@ Minimum delays are 0 on every port. Every input is registered at the port
 and every output leaves a flip-flop, with the framer's drivers fixed in the
 output strip next to their pins. Port registers of ``clk`` lie within
 33.6 ps of the mean clock arrival at SS against the 47 ps that sign-off
-allows (top-signoff-9).
+allows (top-signoff-10).
 
 The partition's own budgets, which the top meets inside its channels, are
 40% of the cycle at an input (376.4 ps) and 50% at an output (470.5 ps) in
@@ -85,15 +85,15 @@ Clocks and resets
 ===============  ==============================  ==========================================  ==============
 Clock            Period                          Mean register clock latency at SS           Run
 ===============  ==============================  ==========================================  ==============
-``clk``          941 ps (func), 10 ns (shift)    503 ps at the top's own registers           top-signoff-9
+``clk``          941 ps (func), 10 ns (shift)    503 ps at the top's own registers           top-signoff-10
                                                  319 ps from the partition's clock pin       part-signoff-9
-``ring_clk``     10 ns                           199 ps                                      top-signoff-9
+``ring_clk``     10 ns                           199 ps                                      top-signoff-10
 ===============  ==============================  ==========================================  ==============
 
 The clocks are asynchronous to each other. Uncertainty is 28 ps for setup
 and 8 ps for hold. In shift, both clocks come from one tester clock at
 100 MHz and are in phase. The slowest clock pin edge is 27.2 ps at TT at the
-top and 28.6 ps in the partition (top-signoff-9, part-signoff-9).
+top and 28.6 ps in the partition (top-signoff-10, part-signoff-9).
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released through the block's
@@ -186,7 +186,7 @@ M9                                                                       pairs o
 
 At the workload of the bench, at TT in func, a partition draws 67.3 mW
 (part-signoff-9). The top draws 308.1 mW with its four partitions, each
-counted at the power of its own run (top-signoff-9), so eight copies draw
+counted at the power of its own run (top-signoff-10), so eight copies draw
 about 2.46 W. These are estimates, because the macros' power is the stated
 figure of the rebank and SRAM power note, and the activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -210,7 +210,7 @@ rail of one row just east of the notch edge (y = 231.12 um, x = 275.0 to
 298.3 um), between the ends of the core's M5 straps and the ring of the
 output buffer macro above them, where the rail reaches M5 only at x =
 298.32 um. ``signoff run`` feeds each partition's power through one node at
-the middle of each pin strap and reads 0.961% and 1.842% (top-signoff-9).
+the middle of each pin strap and reads 0.961% and 1.842% (top-signoff-10).
 The top meets its share of 2.25% and the summed drop meets the limit on
 both rails. All drop figures are estimates.
 
@@ -424,13 +424,13 @@ Not checked
   empty cells, so DRC and LVS do not see inside them.
 * LVS traced the metal to the cells' pins, since the kit has no LVS deck.
   DRC ran the kit's deck on 52 of the partition's 256 windows and
-  on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-9).
+  on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-10).
 * The drop analysis is static, with ideal supplies at the bump points.
 * Timing was analysed with one extraction corner for SS, TT and FF.
 * The bench drives the ring of one copy, with command words addressed to
   other hop counts as well. A ring of eight copies was not simulated.
-* Hold at FF at the top is +8.4 ps through the views (top-signoff-9), and
+* Hold at FF at the top is +8.4 ps through the views (top-signoff-10), and
   +3.2 ps in flat timing in shift mode, on a ring input
   (``runs/top-route-9.rst``).
-* The top's insertion delay is about 503 ps at SS (top-signoff-9), since
+* The top's insertion delay is about 503 ps at SS (top-signoff-10), since
   its tree waits at its root for the partitions' registers.

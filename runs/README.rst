@@ -92,6 +92,7 @@ top-route-9              hpcd       global route       +4.8    0            +11.
 top-route-9              hpcd       ECO stage          +15.1   0            +2.4   0         0 router  104,549 um2, 60%
 top-route-9              hpcd       hold swaps         +15.1   0            -1.9   0         0 router  104,549 um2, 60%
 top-signoff-9            hpcd       signoff run        +15.1   0            +8.4   0         0 rules   2,729 um2 of cells
+top-signoff-10           hpcd       signoff run        +15.1   0            +8.4   0         0 rules   2,729 um2 of cells
 =======================  =========  =================  ======  ===========  =====  ========  ========  ======================
 
 Runs 1 and 2 used DECODERS = 4 and timing-driven global placement. Run 3 is
@@ -197,7 +198,9 @@ rebuilt the partition as part-route-4 and the top as top-route-8.
 46), the bench runs that fail on release 1.2's RTL and pass on the mended
 one, the top rebuilt from synthesis with it, and the whole sign-off of both
 levels in a build folder that was empty at the start (part-signoff-9, SIGNOFF
-PASS, the partition unchanged from part-route-4; top-signoff-9). The top's
+PASS, the partition unchanged from part-route-4; top-signoff-9, which failed
+record alone on one figure that the new layout moved, and top-signoff-10,
+SIGNOFF PASS, after that figure was renewed). The top's
 hold figure after its hold swaps is the flow's, whose session with both
 corners loaded counts the input budgets from another register than the
 sign-off command's fast-corner session. ``hpcd_route.png`` is now the

@@ -127,7 +127,8 @@ top sign-off                   20:36:05  21:27:42  top-signoff-9, SIGNOFF FAIL o
 flat timing                    20:37:35  20:52:14  passed
 drop, views' check             21:27:42  21:36:48  passed
 record of the exceptions       21:33     21:35:12  excepted endpoints 964 to 968
-top sign-off                   21:38:15  TOP10END  top-signoff-10, TOP10VERDICT
+top sign-off                   21:38:15  22:33:21  top-signoff-10, SIGNOFF PASS
+drop                           22:33:21  22:35:04  passed, the same figures
 =============================  ========  ========  ====================================
 
 The partition came out as part-route-4: every figure of part-signoff-9
@@ -174,14 +175,19 @@ second whole run.
 Sign-off
 --------
 
-The verdict lines::
+The verdict lines of part-signoff-9, top-signoff-9 and top-signoff-10::
 
     SIGNOFF PASS hpcd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL hpcd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
-    TOP10LINE
+    SIGNOFF PASS hpcd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of top-signoff-10 equals top-signoff-9's but the RTL
+simulation time, and its parasitics equal top-signoff-9's but the date line,
+so flat timing and the views' check, which ran on top-signoff-9's, stand for
+it.
 
 =====================================  ======================  ======================
-Figure                                 release 1.2             top-signoff-9
+Figure                                 release 1.2             top-signoff-10
 =====================================  ======================  ======================
 top setup at SS, func (views)          +42.5 ps                +15.1 ps
 top setup at SS, shift                 +4,960.6 ps             +4,890.8 ps

@@ -28,17 +28,20 @@ frames after a long `rst_n` the value from before a config write made
 during it (review case 46 in `doc/design_review.rst`). Main mends the
 crossing at the top (RTL freeze, below) and the top was rebuilt from
 synthesis. In a build folder that was empty at the start, the steps of
-`make signoff` gave SIGNOFF PASS for the partition, which is unchanged, and
-for the top, and every one of the project's own checks passed, with the
-four-state simulation now on the final netlists (`runs/top-route-9.rst`).
-The steps ran in `make signoff`'s order, but by hand, since the top's
-recorded figures had to be renewed for the new layout before its whole
-sign-off run. A clean `make signoff` of a clone of main was not run.
+`make signoff` gave SIGNOFF PASS for the partition, which is unchanged
+(part-signoff-9), and for the top (top-signoff-10), and every one of the
+project's own checks passed, with the four-state simulation now on the
+final netlists (`runs/top-route-9.rst`). The steps ran in `make signoff`'s
+order, but by hand, since the top's recorded figures had to be renewed for
+the new layout. The first whole run of the top (top-signoff-9) failed the
+record check alone, on one such figure. A clean `make signoff` of a clone
+of main was not run.
 
 Release 1.2 makes the block ready for changes in metal alone. Both levels
 carry spare cell groups (49 in the partition, 56 at the top, every logic
-cell within 20 um of a spare of each type), ring register 0x04 reads a metal revision whose eight
-bits are each driven by a tie cell, and a scripted metal-only ECO stage maps
+cell within 20 um of a spare of each type), ring register 0x04 reads a
+metal revision whose eight bits are each driven by a tie cell, and a
+scripted metal-only ECO stage maps
 a change list onto the spares and routes only the changed nets
 (`doc/eco.rst`). The stage was tried on a copy of the routed top with a
 change that sets revision 0x01 and puts three spares into two data nets. The
@@ -58,16 +61,16 @@ was SIGNOFF OPEN at the top on the drop.
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, partition | 941 ps, setup met | +6.4 ps, func; +4,690.4 ps in shift | part-signoff-9 |
-| Core clock at SS, top | 941 ps, setup met | +15.1 ps on the partitions' timing views, func; +4,890.8 ps in shift | top-signoff-9 |
-| Hold at FF | met | partition +8.9 ps; top +8.4 ps, func and shift | part-signoff-9, top-signoff-9 |
+| Core clock at SS, top | 941 ps, setup met | +15.1 ps on the partitions' timing views, func; +4,890.8 ps in shift | top-signoff-10 |
+| Hold at FF | met | partition +8.9 ps; top +8.4 ps, func and shift | part-signoff-9, top-signoff-10 |
 | Flat timing of both levels | met | func SS setup +6.5 ps, hold +21.2 ps; func FF hold +8.1 ps; shift SS hold +20.9 ps, FF hold +3.2 ps; the partitions' parasitics joined into the top's | flat-timing in top-route-9 |
-| Port clock skew | within 47 ps of the mean | partition 29.2 ps; top 33.6 ps | part-signoff-9, top-signoff-9 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels; slew 299.8 ps (partition) and 254.8 ps (top) at worst against 320 ps | part-signoff-9, top-signoff-9 |
-| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | top-signoff-9 |
-| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | part-signoff-9, top-signoff-9 (bench, gatesim) |
+| Port clock skew | within 47 ps of the mean | partition 29.2 ps; top 33.6 ps | part-signoff-9, top-signoff-10 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels; slew 299.8 ps (partition) and 254.8 ps (top) at worst against 320 ps | part-signoff-9, top-signoff-10 |
+| Throughput | 255 cycles a frame | 255 cycles a frame (`bench_cycles_per_frame`) | top-signoff-10 |
+| Frame latency | model's, cycle for cycle | 1,310 cycles; the bench, which checks every output against the model in its cycle, passes on RTL and on the synthesized and final netlists of both levels | part-signoff-9, top-signoff-10 (bench, gatesim) |
 | Flip proposal to first plane write | 5 cycles | 5 cycles by the schedule, held by an RTL assertion | bench |
 | Syndrome read-modify-write | 1 cycle after the read | held by RTL assertions, no read meets a write of the same word | bench, Murphi cycle model |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.644% and 0.641%; top 0.961% and 1.842% in `signoff run`, 0.770% and 1.848% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.414% and 2.489% (VDD, VSS), estimates | part-signoff-9, top-signoff-9, top-route-9 |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% summed | partition 0.644% and 0.641%; top 0.961% and 1.842% in `signoff run`, 0.770% and 1.848% by `check-ir-top`, which spreads each partition's and macro's power over its own pins; summed 1.414% and 2.489% (VDD, VSS), estimates | part-signoff-9, top-signoff-10, top-route-9 |
 | Partition utilization | 52% | 52.39% with the spares, 51.99% without (cells and macros over the core) | floorplan check in top-route-9 |
 | Equalizer tile | about a quarter of the box | 24.0% | floorplan check in top-route-9 |
 | Channels between partitions | at most 12 um | 11.88 um at the widest; the fullest band holds 57% of its derated tracks (326 nets on 572) | floorplan check in top-route-9 |
@@ -75,18 +78,18 @@ was SIGNOFF OPEN at the top on the drop.
 | Withdrawn 256x128 shape | no instance | none in the database, netlist or platform copy | floorplan check in top-route-9 |
 | SLVT share | at most 32% | partition 13.4%, top 0.9% of the standard cells, routed | check-slvt in top-route-9 |
 | Spare cells | about 1% of each level, every cell within about 20 um | partition 49 groups, 735 cells, 1.14% of 64,610 logic cells, within 16.4 um; top 56 groups, 840 cells and 8 revision tie cells, 4.90% of 17,304, within 19.9 um | check-spares in top-route-9 |
-| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,304 at the top at synthesis (DECODERS = 2) | part-signoff-9, top-signoff-9 |
-| Coverage on RTL | 90% of lines and branches | partition 99.6% and 97.8%, top 99.7% and 97.7% | part-signoff-9, top-signoff-9 |
-| Mutants | 85% of all, 70% of control | top 27 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | part-signoff-9, top-signoff-9 |
+| Cells | about 26,000 and 12,000 planned | 64,377 a partition, 11,304 at the top at synthesis (DECODERS = 2) | part-signoff-9, top-signoff-10 |
+| Coverage on RTL | 90% of lines and branches | partition 99.6% and 97.8%, top 99.7% and 97.7% | part-signoff-9, top-signoff-10 |
+| Mutants | 85% of all, 70% of control | top 27 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | part-signoff-9, top-signoff-10 |
 | Scan chains | four a level, every chain shifts | partition 4 chains of 1,814 or 1,815 flops, top 4 chains of 8,001 to 8,006 flops through P0 to P3, each shifts 512 bits on the final netlist | scan-shift in top-route-9 |
-| Power at the workload | none given | partition 67.3 mW, top with four partitions 308.1 mW (estimates) | part-signoff-9, top-signoff-9 |
+| Power at the workload | none given | partition 67.3 mW, top with four partitions 308.1 mW (estimates) | part-signoff-9, top-signoff-10 |
 
 Figures that involve the SRAMs rest on their typical-only timing views, and
 power and drop rest on the macros' stated power, so both are estimates. The
 top is timed by the partition's timing views, not flat, except in the flat
 timing row; `doc/integration.rst` compares the two. The kit's DRC deck
 passed on both levels, 258 rules on 52 of the partition's 256 windows and
-on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-9). The macros have no
+on 361 of the top's 1,802 windows (part-signoff-9, top-signoff-10). The macros have no
 layout in the platform, so both GDS files hold them as empty cells.
 
 `signoff/pending` is empty. The timing views of both levels are within
@@ -203,7 +206,7 @@ The partition holds DECODERS component decoders. At first synthesis with
 four decoders a partition held 89,188 cells and the top 11,326, about 368,000
 in all against the plan's 116,000. DECODERS is therefore set to 2, the value
 that comes nearest: a partition now holds 64,377 cells, the top 11,304 and the
-total about 269,000 at synthesis (part-signoff-9 and top-signoff-9). The planned size is the one that needs correcting. The locked limits
+total about 269,000 at synthesis (part-signoff-9 and top-signoff-10). The planned size is the one that needs correcting. The locked limits
 plan 52,000 cells for a partition and 24,000 for the top, and synthesis may
 hold 1.5 times that, which both levels meet.
 
