@@ -104,8 +104,8 @@ written during the reset), and 1.5 after ``ring_rst_n`` alone. The
 specification's bounds of 12 ``ring_clk`` cycles also hold the ring node's
 cycles from ``ring_in_data`` to the register write.
 
-The plan's new text was read by a reviewer without the RTL or the bench
-(review cases 46 to 53 in the design review).
+The plan's new text was read, without the RTL or the bench, by a reader
+who had no part in it (review cases 47 to 53 in the design review).
 
 The run
 -------
